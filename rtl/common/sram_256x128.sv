@@ -1,0 +1,30 @@
+// ============================================================================
+// sram_256x128.sv
+// Single-port 256x128 SRAM wrapper
+// ============================================================================
+
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // Test mode keeps the array idle so scan shift cannot disturb it
+  logic chip_enable;
+
+  assign chip_enable = enable & ~test_mode;
+
+  fakeram_256x128 u_macro (
+    .clk    (clk),
+    .ce_in  (chip_enable),
+    .we_in  (write),
+    .addr_in(addr),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
