@@ -644,7 +644,10 @@ All of them are synchronous to core_clk.
    wberr_addr          36     out  Its {function, la}
    ==================  =====  ===  =============================================
 
-The top keeps 8 request credits and the slice keeps 2 response credits.
+The top keeps 8 request credits for each slice, and each slice keeps 4
+response credits, one for each entry of its landing buffer at the top.
+Four entries cover the three-cycle credit loop, so one slice can answer
+one hit per cycle.
 req_credit and resp_credit are one-cycle pulses, one per freed entry.
 mem_fill_valid and mem_bresp_valid have no ready.
 The slice keeps room for every fill and write response that it awaits.

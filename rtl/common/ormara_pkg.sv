@@ -33,7 +33,7 @@ package ormara_pkg;
 
   // Queue depths
   localparam int INPUT_QUEUE_DEPTH = 8;
-  localparam int TOP_RESP_DEPTH    = 2;
+  localparam int TOP_RESP_DEPTH    = 4;
 
   // Request operations
   localparam logic [1:0] OP_LOOKUP     = 2'd0;
