@@ -1,0 +1,209 @@
+===========================
+Ormara-MC plan review table
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading of the plan followed.
+Each finding below was worked through against the plan as a concrete
+case.
+The table gives the failing case, its severity, the fix that the plan
+and the specification now carry, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg, models by their file.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A buffer match on the line address alone lets function G take F's
+       fill of the same line address in the same slice, and a cleared
+       colour-table entry (base 0, size 0) aliases a function with no
+       range onto another's set 0.
+     - serious
+     - Buffer entries carry the function and match
+       ``{function, line address}``. Each colour-table range has a valid
+       bit, and a request with no valid range is answered with an error
+       and no access. A resize above size 8 or past set 256 is refused.
+     - basic (two functions on one line address in one slice,
+       unconfigured and released functions, out-of-range resize)
+   * - R2
+     - Two misses to one empty set both pick way 0, so the second
+       install overwrites the first after an update. A fifth miss with
+       all four ways held, or a miss with no free entry, has no stall.
+     - serious
+     - Victims exclude every way that an entry holds. A lookup issues
+       only with a free entry reserved. A miss with all ways held is
+       refused and replayed in order.
+     - hazards (back-to-back misses, five misses to one set,
+       buffer-full burst after reset); pipeline model
+   * - R3
+     - A fill allocated before a resize installs into the old set after
+       the walk has passed it, so the line is lost to lookups and later
+       leaks to the set's next owner. A release's misses had nowhere to
+       fill.
+     - serious
+     - The engine waits for every entry of F allocated up to its table
+       write. During a release F's misses answer with an error and
+       allocate nothing.
+     - hazards (miss in flight across a resize and a release); message
+       and pipeline models
+   * - R4
+     - A fill with an RRESP error was installed as data, and a
+       write-back error was lost.
+     - serious
+     - Error fills are not installed and answer with error. Clean and
+       invalidate answer after B with its status. Other write-back
+       errors are recorded in WBERR, and a release reports them.
+     - errors
+   * - R5
+     - req_ready and the AXI4 outputs came from flops with synchronous
+       reset, so they stayed active after core_rst_n fell, and a ring
+       write right after release could be erased by the clear.
+     - serious
+     - The ports are gated by the asynchronously asserted reset and by
+       clear-done from all slices. The ring node answers core accesses
+       with an error until clear-done arrives.
+     - resets; ring; four-state run (scripts/xcheck.sh)
+   * - O1
+     - An install written from the row copied at its miss undoes a later
+       update's dirty bit or a neighbouring install.
+     - serious
+     - Every tag write is a read-modify-write of the current row under
+       the set lock, in its own read and write slots.
+     - hazards (update in a set with a fill outstanding, two fills to
+       one set); pipeline model
+   * - O2
+     - Set lock and buffer match checked before issue miss the entries
+       allocated by the two operations just ahead, so consecutive LPNs
+       of one line lose updates or install twice.
+     - serious
+     - Every hazard check is made at compare, with squash and replay
+       from the input queue in order.
+     - hazards (four consecutive LPNs of one line); pipeline model
+   * - O3
+     - An update that takes its data from a victim or move entry writes
+       a way about to be overwritten, so the update reaches neither the
+       cache nor DRAM.
+     - serious
+     - Any operation that matches a live entry is refused until the
+       entry retires.
+     - hazards (update of a dirty victim during its write-back, update
+       of a line being moved)
+   * - O4
+     - As R3, reached from a resize to a larger range.
+     - serious
+     - As R3.
+     - As R3
+   * - O5
+     - A lookup that waited on a fill was answered before the miss it
+       waited for, and lookups outranking installs could starve an
+       install.
+     - serious
+     - The install answers its own request first. Installs outrank
+       lookups and wait at most four slots.
+     - same-line order check in every run; hotline
+   * - B1
+     - A 23 um spine cannot carry eight write-back buses, the fill
+       broadcast, requests and responses (about 1,340 wires against
+       1,010 tracks).
+     - serious
+     - West and east logic strips widen the spine to about 45 um.
+       Write-backs and fill requests run in registered merge chains.
+     - top placement and global route (overflow, congestion map)
+   * - B2
+     - Top registers at the slice-pin depth clock about 200 ps before
+       slice registers, against the 100 ps skew limit.
+     - serious
+     - One arrival window for every sink of both levels (470 to 560 ps
+       at the slow corner).
+     - flat insertion-delay and skew script at each corner and mode
+   * - B3
+     - Four queue entries just cover a four-cycle credit loop, so a
+       spine repeater stops one slice from taking one lookup per cycle.
+     - serious
+     - Eight entries and eight credits, a credit returned when compare
+       accepts.
+     - hazards (single-slice hit stream)
+   * - B4
+     - The placer and sign-off count macros in utilization, so the
+       planned slice reads about 81%, not 54%.
+     - moderate
+     - Starting utilization is defined as standard-cell area over the
+       core less the macros. The macro-inclusive figure is reported
+       beside it.
+     - floorplan check in CI
+   * - B5
+     - The kit's SRAM Liberty charges 1.345 pJ a clock edge for both
+       sizes, so the 64x28 counts about 2.3 mW against 0.4 mW.
+     - moderate
+     - Run-time copies of the SRAM views with timing unchanged and power
+       set to the estimates.
+     - SRAM view script and its own check; IR runs
+
+2. Second reading
+=================
+
+A second reading of the plan, without runs, raised the cases below.
+Each was worked into the specification and the test plan.
+
+.. list-table:: Second-reading cases
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A miss picks clean line V as victim. While the fill waits, an
+       update to V hits the unlocked set, writes V's way dirty, and is
+       lost when the fill installs over that way.
+     - serious
+     - The miss takes the set lock and invalidates the victim's tag in a
+       write slot before it releases the lock. A dirty victim stays
+       protected by its write-back match until B.
+     - hazards (update of a clean victim with the fill delayed);
+       pipeline model, rule A
+   * - S2
+     - A miss of F issues one slot before F's colour-table write and
+       allocates at compare after the write, so the engine does not
+       wait for it and the fill installs into a set already walked.
+     - serious
+     - The engine's wait list is taken when the table write passes
+       compare, after every older operation has allocated or been
+       refused.
+     - hazards (miss one slot before the table write); pipeline model,
+       rule B
+   * - S3
+     - A move into a full set with a dirty victim has nowhere to keep
+       the victim, and moves holding every entry can deadlock.
+     - serious
+     - A move reserves two entries, for its line and a victim, before
+       its read, and issues only when both are free.
+     - hazards (move into a full set with a dirty victim); pipeline
+       model, rule C
+   * - S4
+     - Response merges one stage a column add two cycles to a hit, so a
+       dual lookup with both reserves takes 13 cycles.
+     - serious
+     - Each slice's response runs on its own bus to the spine centre;
+       one landing buffer and the port register follow. A dual lookup
+       takes 10 cycles, 12 with both reserves.
+     - latency
+   * - S5
+     - Port budgets counted from the core_clk pin leave a register
+       clocked 470 to 560 ps late no time for req_ready.
+     - serious
+     - Port delays count from the mean clock arrival at the registers
+       at each corner, after the tree is built, and the integration
+       notes give those arrivals to the neighbouring blocks.
+     - sign-off timing (port budgets) at both corners

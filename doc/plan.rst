@@ -1,0 +1,423 @@
+=======================================
+Ormara-MC design plan and specification
+=======================================
+
+1. Design
+=========
+
+Ormara-MC is the set-partitioned map cache of an NVMe SSD controller.
+It keeps lines of four 32-bit physical page entries for the 64 SR-IOV
+functions of the controller, in eight identical slices under one top
+level, and is built in ASAP7 for 800 MHz at the slow corner.
+The top registers requests from the FTL cores, hashes each logical page
+to a slice, collects the responses, runs the migration sequencer and the
+register-ring node, and moves line fills and dirty write-backs to the
+DRAM controller over a 128-bit AXI4 manager.
+The ports, fields, registers and ordering rules are specified in the
+Ormara-MC interface and register map.
+
+The design has two levels, listed in the table below.
+
+.. table:: Levels
+
+   ============  ============  ======  =====================  ===================================
+   Level         Top module    Copies  Instances (estimate)   Macros
+   ============  ============  ======  =====================  ===================================
+   Slice         ormara_slice  8       26,000                 1 fakeram7_64x28, 5 fakeram_256x128
+   Top           ormara_mc     1       14,000 own, 222,000    48, all inside the slices
+   ============  ============  ======  =====================  ===================================
+
+The slice is a hardened partition.
+The top places its eight copies as macros and times them by their
+Liberty views.
+
+2. Slice
+========
+
+2.1 Units
+---------
+
+The slice contains the units in the table below.
+
+.. table:: Slice units
+
+   ====================  ==================================================
+   Module                Function
+   ====================  ==================================================
+   slice_input_queue     8 entries, each kept until its compare accepts it
+   slice_scheduler       Issue slots, priorities, squash and replay
+   color_remap           64x28 colour table, set adds of both ranges
+   tag_pipeline          256x128 tag array, four-way compare, set locks
+   map_data              Four 256x128 data arrays, one per way
+   fill_flush_buffer     Fills, victim write-backs and moves
+   migration_engine      Walk of a resized function's previous range
+   slice_response_queue  Responses toward the top, four credits
+   ====================  ==================================================
+
+2.2 Issue slots and stages
+--------------------------
+
+Every slice operation takes one issue slot and then the same fixed
+stages, so that each single-port SRAM is accessed at a fixed stage
+offset and never twice in one cycle.
+The operations are a lookup half, a tag-row write, a line write, a move
+read, a colour-table write and the clear writes after reset.
+The stages are issue (colour-table read), remap (set adds and tag read),
+compare (four-way compare, way select and every hazard check), data
+(data read or write of one way) and respond (entry select into the
+response queue).
+A hit answers at the top port 9 cycles after acceptance, as the
+interface specification tabulates.
+
+The tag and data SRAMs have no write mask.
+Every tag write is a read-modify-write of the current four-way row and
+every entry write rewrites the whole 128-bit line.
+An operation that writes reads the row and line in its own slot, takes
+the set lock at compare, and writes in a later slot of its own.
+
+2.3 Hazards
+-----------
+
+All hazard checks are made at compare, where the set and every buffer
+entry are known.
+An operation is refused there if its set is locked, if its
+``{function, line address}`` matches a live buffer entry, if it misses
+and all four ways of its set are held by buffer entries, or if no
+buffer entry or response-queue place is free for it.
+A refused operation is squashed together with every younger operation
+of its slice in flight, and all are issued again in order from the
+input queue.
+
+Slot priority is line and row writes of operations in progress first,
+then fill installs, then lookups, then move reads.
+Moves take every slot that is left, and an install waits at most four
+slots.
+
+2.4 Misses and victims
+----------------------
+
+A miss picks an invalid way first, else a pseudo-random way, and never a
+way that a buffer entry holds.
+It allocates a fill and flush buffer entry and takes the set lock.
+In a write slot before it releases the lock, it invalidates the victim's
+tag in the row.
+A clean victim is then no longer found by any later request, so an
+update to it misses and fills the line again instead of writing a way
+that the fill will overwrite.
+A dirty victim's line is read into the entry in the miss's data slot and
+written back, and its address match holds every later request to it
+until the write response arrives.
+When the fill returns, the install reads the row, writes tag and line,
+and answers the entry's own request before any request that waited on
+the entry's match.
+
+2.5 Migration
+-------------
+
+A resize of function F writes F's colour-table entry in every slice
+with the old range as previous range and the new range as current
+range, and starts the eight migration engines.
+The colour-table write is itself a slice operation.
+When it passes compare, every older operation has either allocated its
+buffer entry or been refused, and the engine records the entries of F
+that are live at that moment.
+The engine waits until each of them has retired, so no fill of F that
+read the old range can install after the walk has passed its set.
+
+The engine then walks the previous range set by set.
+For each valid line of F whose new set differs, a move reads the line
+into a buffer entry, installs it in the new set, and invalidates the old
+copy.
+Before its read, a move reserves two buffer entries, one for its line
+and one for the victim it may need in the new set.
+A move issues only when both are free, so moves alone can never hold
+every entry while each waits for another.
+Both address matches stay live until the old copy is invalidated and the
+victim's write response has arrived.
+
+While F migrates, a lookup of F checks the new set and then the old set
+in two slots.
+A release walks the previous range in the same way, writes back every
+dirty line and drops every line of F.
+
+3. Top
+======
+
+3.1 Units
+---------
+
+The top contains the units in the table below.
+
+.. table:: Top units
+
+   ===================  ===================================================
+   Module               Function
+   ===================  ===================================================
+   request_steer        Port skid buffer, slice hash, credits, broadcast
+   response_collect     Landing buffers, eight-way arbiter, port register
+   axi_manager          Fill-request and write-back chains, R and B routing
+   migration_sequencer  Range table, resize and release
+   ring_node            Ring flits and the handshake to the core domain
+   config_regs          Core-domain registers
+   reset_tree           Reset synchronizers and the tree to the slices
+   ===================  ===================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+sram_256x128, sram_64x28, clock_gate, synchronizer and reset_sync.
+
+3.2 Spine
+---------
+
+The spine between the two slice rows carries the request broadcast
+(96 bits), the fill broadcast (128 bits), the eight response buses, and
+the fill-request and write-back chains.
+The fill-request and write-back chains run east toward the AXI4 strip
+through one registered merge a slice column.
+Each slice's response runs on its own bus to the spine centre into a
+four-entry landing buffer, and an eight-way round-robin arbiter loads
+the response port register.
+A merge chain for responses, one stage a column, would add up to two
+cycles to a hit and leave the 12-cycle bound one cycle short once the
+reserved registers are used (section 6.3).
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the table below.
+The names are the SDC names and the port names.
+
+.. table:: Clocks by mode
+
+   ==========  =========  ============  =================================
+   Clock       func       scan_shift    Relation
+   ==========  =========  ============  =================================
+   core_clk    1.25 ns    10 ns         Uncertainty 8 ps hold, 38 ps setup
+   ring_clk    5.0 ns     10 ns         Asynchronous to core_clk
+   ==========  =========  ============  =================================
+
+Every register is on a scan chain except the reset synchronizers, and
+no chain mixes clocks.
+ASAP7's scan flop has no asynchronous reset, so all logic resets
+synchronously and only reset_sync holds asynchronous flops.
+Clock gates (the kit's ICG cells behind clock_gate) enable per buffer
+entry, per pipeline register group and per SRAM input bank, with their
+test enable on scan_en.
+In test_mode the reset synchronizers are bypassed from the pins and the
+SRAMs are held disabled.
+
+4.2 Reset tree
+--------------
+
+core_rst_n is asserted asynchronously and released through reset_sync.
+It then reaches the eight slices through two register stages of equal
+depth, so all slices leave reset on one edge.
+After release each slice clears its 256 tag rows and 64 colour-table
+entries, and the top gates req_ready and the AXI4 valid and ready
+outputs with the asynchronously asserted reset and with a clear-done
+flag from all eight slices.
+ring_rst_n resets only the ring node.
+The interface specification gives each reset's effect and minimum
+length.
+
+5. Floorplan
+============
+
+5.1 Slice
+---------
+
+The slice has every pin on one edge, which faces the spine.
+The five 256x128 macros (16.72 by 84 um) stand in one row along the
+edge away from the spine.
+Their pins lie on one side edge on M4, and they face three logic
+channels of about 10 um.
+From west to east the row is: the outer channel, D0 (pins west), D1
+(pins east), the second channel, the tag SRAM (pins west), D2 (pins
+east), the third channel and D3 (pins west).
+So D0 faces the outer channel, D1 and the tag SRAM share the second,
+and D2 and D3 share the third, which gives a row about
+5 x 16.72 + 3 x 10 = 114 um wide.
+The band between the macro row and the pin edge holds the input queue,
+the scheduler, the colour-table macro, the fill and flush buffer and the
+migration engine.
+
+Starting utilization is the standard-cell area of the netlist entering
+placement, scan flops included, over the core area less the macro
+footprints.
+This is the density that the placer and router see.
+The slice outline is set for 54% starting utilization from the first
+synthesis and frozen at RTL freeze.
+The sign-off figure utilisation_pct counts the macros as well and reads
+about 81% for the same outline.
+Both figures are reported.
+
+5.2 Top
+-------
+
+The top is a 2:1 rectangle.
+Slices 0 to 3 stand in the south row in orientation R0 and slices 4 to 7
+in the north row mirrored about the x axis (MX), so that every slice's
+pin edge faces the horizontal spine.
+With slice width w, slice height h, channel c, side strips west and
+east, and north and south margins m, the 2:1 rule fixes the spine
+height as
+
+.. code-block:: text
+
+   spine = (west + east + 4 w + 3 c) / 2 - 2 h - 2 m
+
+With slices of about 116 by 108 um, 10 um channels, 8 um margins, a
+20 um west strip and a 40 um east strip, the die is about 554 by 277 um
+and the spine about 45 um.
+The west strip holds the ring node, the configuration registers and the
+migration sequencer, the centre of the spine holds the steering,
+collection and reset tree under the request and response pins, and the
+east strip holds the AXI4 manager.
+No cut across the spine carries much more than 700 wires, against about
+2,600 horizontal tracks on M2, M4 and M6.
+Top routing crosses slices on M7 only.
+
+The pins are placed as the table below gives.
+
+.. table:: Top pin edges
+
+   ================================  ==========================================
+   Interface                         Edge
+   ================================  ==========================================
+   Request and response              North, centre
+   AXI4 manager                      East, spread about the spine
+   Ring and ring_clk, ring_rst_n     West, at the spine
+   core_clk                          South, within 5 um of the southwest corner
+   core_rst_n, test and scan ports   South, west end
+   ================================  ==========================================
+
+6. Timing
+=========
+
+6.1 Clock tree
+--------------
+
+The core clock enters at the southwest corner.
+A trunk on M6 and M7 with double-width rules runs up the west strip and
+along the spine to the centre of the slice array, and an H-tree feeds
+the eight slice clock pins at equal length.
+Every sink of both levels, registers and SRAM clock pins alike, must
+arrive in one window at the slow corner, planned as 470 to 560 ps after
+core_clk.
+The slice pins are reached in about 300 ps, and the slice's own tree
+has at most 250 ps of insertion delay and at most 60 ps of skew.
+The top's own registers therefore sit behind enough tree to land in the
+same window, not at the depth of the slice pins, where they would
+clock about 200 ps early.
+Insertion delay (at most 595 ps) and skew (at most 100 ps) are measured
+flat across both levels by the project's own script.
+
+6.2 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers at each
+corner once the tree is built, which is the clock that the FTL cluster
+and the DRAM controller see through their own balanced trees.
+The budgets are listed in the table below, with at least 500 ps left
+for the pin-to-register wire.
+
+.. table:: Port budgets
+
+   ==========  ============  =======================================
+   Interface   Outside time  Left inside at 1.25 ns less 38 ps
+   ==========  ============  =======================================
+   Request     680 ps        532 ps
+   Response    625 ps        587 ps
+   AXI4        560 ps        652 ps
+   Ring        2.0 ns        2.96 ns at 5 ns
+   ==========  ============  =======================================
+
+6.3 Latency
+-----------
+
+A hit takes 9 cycles from the accepting edge to the response port
+register and a dual lookup 10, against the bound of 12.
+Two cycles are held in reserve: one register after the colour-table
+read, if the set add cannot close, and one repeater stage on the
+request broadcast.
+With both in use a dual lookup takes 12 cycles.
+The eight request credits of each slice cover the credit loop of six
+cycles, or eight with the repeater.
+
+6.4 SRAM paths
+--------------
+
+Two paths start at an SRAM and must close in one cycle.
+The colour-table read (218 ps clock to output) feeds the 8-bit set adds
+and the tag SRAM address.
+The tag read feeds the four 32-bit compares, the way select and the way
+register, which drives the data SRAMs in the next cycle.
+Neither chains into the next SRAM within one cycle, and each leaves
+about 850 ps for logic and wire at the slow corner.
+
+7. Power
+========
+
+7.1 Grid
+--------
+
+Slices use M1 to M6 for signals and power.
+Their grid is M1 and M2 rails, M5 straps, and M6 straps that are the
+slice's supply pins, with M5 straps over every macro to its M4 supply
+stripes.
+The top routes signals on M1 to M7 and uses M7, M8 and M9 for its grid,
+with M8 and M9 for power only.
+VDD and VSS bumps alternate in a checkerboard on a 50 um grid starting
+at (25, 25) um, at every site whose 16 um pad lies inside the die, and
+each feeds the M9 straps under its pad.
+
+7.2 IR drop budget
+------------------
+
+Static drop scales with current, so 3% at 1.25 times the power-virus
+power is 2.4% at the workload's power.
+That is shared as 0.8% inside a slice, fed at its pins, and 1.6% at the
+top, from the bumps to the slice pins.
+The project's scripts add the two for each slice in context.
+Straps are densest over the SRAM rows and at the clock root, and the
+clock buffers near the root are spread.
+
+7.3 SRAM power
+--------------
+
+Each 256x128 SRAM counts 2.5 mW and each 64x28 0.4 mW, the estimates for
+an access every cycle.
+The kit's SRAM Liberty charges 1.345 pJ on every clock edge for both
+sizes (2.15 mW at 800 MHz), 0.13 mW of leakage and 13 fJ for each input
+transition.
+It overstates the 256x128 slightly and the 64x28 nearly sixfold.
+The flow therefore makes run-time copies of both views with the timing
+unchanged, the pin energy removed, and the clock-edge energy set so that
+leakage and clock power at 800 MHz equal the estimates.
+IR figures rest on this abstract SRAM power and are estimates.
+
+8. Sizing
+=========
+
+The fill and flush buffer depth moves the slice's size most.
+It is planned at 8 entries and may be set from 4 to 12 after the first
+synthesis, to come nearest 26,000 instances a slice.
+Lookup rate does not depend on it, but miss overlap does.
+SLVT cells stay at or below 32% of the instances.
+
+9. Verification
+===============
+
+The self-checking top-level testbench is written from the interface
+specification, with its reference model, by an engineer other than the
+RTL's author.
+Its runs are listed in the testbench's own notes.
+The sustained workload run is the power virus.
+It has all eight slices migrating at once, moves in every slot that
+dual lookups leave free, and AXI4 streaming fills and write-backs, and
+it prints the throughput figure ``FIGURE lookups_per_kcycle N``.
+The uncontended run prints ``FIGURE hit_latency_cycles N``.
+Two Murphi models check the slice protocol before its RTL, as described
+in the protocol model notes.
