@@ -1,0 +1,109 @@
+===========================
+Ormara-MC integration notes
+===========================
+
+1. Hand-off
+===========
+
+Ormara-MC is delivered as one hardened block, ormara_mc, that contains
+eight copies of the hardened slice ormara_slice.
+The views in the table below are built by ``make handoff`` from a clean
+checkout.
+
+.. table:: Hand-off views
+
+   =====================  ==================================================
+   View                   Content
+   =====================  ==================================================
+   GDS                    ormara_mc with the slice cells merged, and
+                          ormara_slice alone
+   LEF                    Abstracts of ormara_mc and ormara_slice
+   Liberty                ormara_mc and ormara_slice at the slow, typical
+                          and fast corners, each written in its own session
+   Netlist                Final Verilog of both levels
+   SPEF                   Extracted parasitics of both levels, each corner
+   SDC                    func and scan_shift modes of both levels
+   =====================  ==================================================
+
+Every figure that rests on the SRAM macros' abstract views (timing of
+the SRAM pins, SRAM power and therefore IR drop) is an estimate.
+The kit's SRAM Liberty has one typical view, which is derated by 10%
+at every corner.
+
+2. Clocks
+=========
+
+core_clk must enter at the block's south edge within 5 um of the
+southwest corner.
+The block's own tree brings every register and SRAM clock pin of both
+levels into one window, planned as 470 to 560 ps after the core_clk pin
+at the slow corner, with at most 595 ps of insertion delay and 100 ps
+of skew.
+The measured insertion delay at each corner is given with the timing
+results and must be used by the clock owner to balance the DRAM
+controller's tree against it.
+
+ring_clk is asynchronous to core_clk.
+Every crossing between the two is made by two-stage synchronizers in
+the ring node, so the two clocks need no phase relation.
+
+3. Interface timing
+===================
+
+Port budgets count from the mean clock arrival at the block's port
+registers at each corner, not from the core_clk pin.
+The FTL cluster and the DRAM controller must therefore time their side
+against a clock whose arrival equals the block's insertion delay at
+that corner.
+The outside time allowed to each interface is given in the table below.
+
+.. table:: Outside time by interface
+
+   ==========  ==============  =========================================
+   Interface   Outside time    Neighbour
+   ==========  ==============  =========================================
+   Request     680 ps          FTL cores (input and output)
+   Response    625 ps          FTL cores (input and output)
+   AXI4        560 ps          DRAM controller (input and output)
+   Ring        2.0 ns          Register ring, ring_clk
+   ==========  ==============  =========================================
+
+4. AXI4 subordinate
+===================
+
+Only the signals listed in the interface specification are present.
+The subordinate must tie the absent ones as single-beat 16-byte INCR
+transfers with every byte strobe set and WLAST high.
+It must accept the write address and write data of one write-back in
+either order, return responses in any order among IDs, and be reset by
+core_rst_n together with the block.
+
+5. Resets
+=========
+
+core_rst_n and ring_rst_n are asserted asynchronously and may be driven
+from any source.
+Their minimum lengths and effects are given in the interface
+specification.
+After core_rst_n is released the block takes about 260 cycles to clear
+its arrays, and req_ready stays low until then.
+
+6. Power
+========
+
+The block takes VDD and VSS from bumps on a 50 um checkerboard starting
+at (25, 25) um, each feeding the M9 straps under its 16 um pad.
+M8 and M9 carry power only, and signals stay at or below M7.
+The slices use M1 to M6, with their supply pins on M6.
+
+7. Test
+=======
+
+The block has 19 scan chains.
+Chains 0 to 15 run through the slices (slice s holds chains 2s and
+2s+1), chains 16 and 17 through the top's core_clk registers, and chain
+18 through the ring_clk registers.
+In scan shift both clocks run at 100 MHz, scan_en and test_mode are
+held high, and the clock gates are transparent.
+test_mode also bypasses the reset synchronizers from the pins and holds
+every SRAM disabled.
