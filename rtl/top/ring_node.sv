@@ -31,31 +31,25 @@ module ring_node
 
   localparam logic [5:0] NODE_WINDOW = 6'h04;
 
-  typedef enum logic [1:0] {
-    STATE_IDLE,
-    STATE_REQUEST,
-    STATE_RELEASE
-  } state_t;
-
-  state_t state;
-
   // ==========================================================================
   // Synchronizers from the core domain
   // ==========================================================================
 
+  // Both run through a ring reset, so they show the core's state as soon as
+  // the reset ends
   logic acknowledge_seen;
   logic clear_seen;
 
   synchronizer u_acknowledge_sync (
     .clk     (ring_clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(core_acknowledge),
     .sync_out(acknowledge_seen)
   );
 
   synchronizer u_clear_sync (
     .clk     (ring_clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(clear_done),
     .sync_out(clear_seen)
   );
@@ -69,12 +63,13 @@ module ring_node
   logic access_begin;
   logic access_refuse;
   logic response_pending;
+  logic start_pending;
 
   assign addressed = ring_in_valid
                   && (ring_in_cmd == RING_READ || ring_in_cmd == RING_WRITE)
                   && ring_in_addr[13:8] == NODE_WINDOW;
 
-  assign busy          = state != STATE_IDLE || response_pending;
+  assign busy          = core_request || response_pending || start_pending;
   assign access_begin  = addressed && !busy && clear_seen;
   assign access_refuse = addressed && (busy || !clear_seen);
 
@@ -98,38 +93,25 @@ module ring_node
 
   assign core_address = access_address[7:0];
 
+  // An access starts only once the acknowledge of the one before has fallen,
+  // so a stale acknowledge is never taken for its answer
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      state            <= STATE_IDLE;
       core_request     <= 1'b0;
       response_pending <= 1'b0;
+      start_pending    <= 1'b0;
     end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (access_begin) begin
-            core_request <= 1'b1;
-            state        <= STATE_REQUEST;
-          end
+      if (core_request) begin
+        if (acknowledge_seen) begin
+          core_request     <= 1'b0;
+          response_pending <= 1'b1;
         end
-
-        STATE_REQUEST: begin
-          if (acknowledge_seen) begin
-            core_request     <= 1'b0;
-            response_pending <= 1'b1;
-            state            <= STATE_RELEASE;
-          end
-        end
-
-        STATE_RELEASE: begin
-          if (!acknowledge_seen) begin
-            state <= STATE_IDLE;
-          end
-        end
-
-        default: begin
-          state <= STATE_IDLE;
-        end
-      endcase
+      end else if ((start_pending || access_begin) && !acknowledge_seen) begin
+        core_request  <= 1'b1;
+        start_pending <= 1'b0;
+      end else if (access_begin) begin
+        start_pending <= 1'b1;
+      end
 
       if (response_pending && !(ring_in_valid && !addressed) && !access_refuse) begin
         response_pending <= 1'b0;
@@ -139,7 +121,7 @@ module ring_node
 
   // Read data and error are held by the core while the acknowledge is high
   always_ff @(posedge ring_clk) begin
-    if (state == STATE_REQUEST && acknowledge_seen) begin
+    if (core_request && acknowledge_seen) begin
       if (core_error) begin
         response_cmd  <= RING_ERROR;
         response_data <= '0;
