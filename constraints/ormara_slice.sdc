@@ -1,0 +1,78 @@
+# ============================================================================
+# ormara_slice.sdc
+# Slice clock, ports and derates for every mode
+# ============================================================================
+
+# Times in ps and loads in fF, the kit's units. Each mode file sets the
+# periods and test_value and then sources this file. Read alone, as the
+# implementation flow reads it, it gives the functional periods and leaves
+# the test pins free, so that shift paths are repaired too.
+
+if {![info exists core_period]} {
+  set core_period 1250
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 38 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+# Both test pins are low in func and high in scan_shift, so each mode
+# times its own paths through the clock gates and SRAM enables
+if {[info exists test_value]} {
+  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every slice port is a register at the spine or a side strip of the top,
+# and every budget counts from the mean clock arrival at the slice's
+# registers. The farthest source is a side strip driving a slice at the
+# far end of its row, about 500 um of repeated wire on M4 to M6. At about
+# 60 ps for 100 um at the slow corner that is 300 ps, and with 50 ps of
+# clock to output and 100 ps for the arrival spread between the two
+# levels it comes to 450 ps, or 36% of the period. The slice keeps
+# 1250 - 38 - 450 = 762 ps from pin to register and from register to pin.
+# Outputs are budgeted alike, and the same share holds in scan shift.
+set port_share 0.36
+set port_delay [expr {$port_share * $core_period}]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core_reference -max $port_delay [all_inputs -no_clocks]
+set_input_delay  {*}$core_reference -min 0           [all_inputs -no_clocks]
+set_output_delay {*}$core_reference -max $port_delay [all_outputs]
+set_output_delay {*}$core_reference -min 0           [all_outputs]
