@@ -26,6 +26,8 @@ module fill_flush_buffer
   // Compare-stage updates
   input  entry_alloc_t              alloc_a,
   input  entry_alloc_t              alloc_b,
+  input  logic                      stage_load,
+  input  logic [ENTRY_INDEX_W-1:0]  stage_index,
   input  logic [ENTRY_INDEX_W-1:0]  view_index,
   output entry_view_t               view,
   input  logic                      install_done,
@@ -166,19 +168,40 @@ module fill_flush_buffer
     end
   end
 
-  // Install view
+  // Install view. The fields that steer the compare decision are taken a
+  // stage early, from the issue register, to keep the entry mux off that
+  // path; an entry does not change state while its install is in flight.
+  entry_state_t     stage_state;
+  logic [1:0]       stage_op;
+  logic [WAY_W-1:0] stage_way;
+  logic             stage_dirty;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_state <= ENTRY_FREE;
+      stage_op    <= '0;
+      stage_way   <= '0;
+      stage_dirty <= 1'b0;
+    end else if (stage_load) begin
+      stage_state <= state[stage_index];
+      stage_op    <= ops[stage_index];
+      stage_way   <= ways[stage_index];
+      stage_dirty <= dirty[stage_index];
+    end
+  end
+
   always_comb begin
-    view.state       = state[view_index];
+    view.state       = stage_state;
     view.requested   = requested[view_index];
     view.function_id = functions[view_index];
     view.la          = addresses[view_index];
     view.set         = sets[view_index];
-    view.way         = ways[view_index];
-    view.op          = ops[view_index];
+    view.way         = stage_way;
+    view.op          = stage_op;
     view.tag         = tags[view_index];
     view.value       = values[view_index];
     view.outcome     = outcomes[view_index];
-    view.dirty       = dirty[view_index];
+    view.dirty       = stage_dirty;
     view.partner     = partners[view_index];
     view.data_word   = lines[view_index][words[view_index]*ENTRY_W +: ENTRY_W];
   end
@@ -231,6 +254,7 @@ module fill_flush_buffer
       mem_rd_addr  <= '0;
       mem_wb_valid <= 1'b0;
       mem_wb_id    <= '0;
+      mem_wb_addr  <= '0;
     end else begin
       if (rd_load) begin
         mem_rd_valid <= 1'b1;
@@ -243,20 +267,27 @@ module fill_flush_buffer
       if (wb_load) begin
         mem_wb_valid <= 1'b1;
         mem_wb_id    <= ENTRY_ID_W'(wb_pick);
+        mem_wb_addr  <= {functions[wb_pick], addresses[wb_pick]};
       end else if (mem_wb_ready) begin
         mem_wb_valid <= 1'b0;
       end
     end
   end
 
-  // The entry keeps address and line until its write response, so the
-  // write-back reads them in place behind the registered ID
-  logic [ENTRY_INDEX_W-1:0] wb_entry;
+  logic wb_data_clk;
 
-  assign wb_entry    = ENTRY_INDEX_W'(mem_wb_id);
-  assign mem_wb_addr = {functions[wb_entry], addresses[wb_entry]};
-  assign mem_wb_data = lines[wb_entry];
-  assign line_data   = lines[line_index];
+  clock_gate u_wb_data_gate (
+    .clk        (core_clk),
+    .enable     (wb_load),
+    .test_enable(scan_en),
+    .gated_clk  (wb_data_clk)
+  );
+
+  always_ff @(posedge wb_data_clk) begin
+    mem_wb_data <= lines[wb_pick];
+  end
+
+  assign line_data = lines[line_index];
 
   // ==========================================================================
   // Write-back errors

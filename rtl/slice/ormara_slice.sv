@@ -127,6 +127,7 @@ module ormara_slice
   logic                      install_refused;
   entry_state_t              install_next;
   logic                      snapshot;
+  logic [1:0]                entries_taken;
   logic                      wait_clear;
   logic                      engine_busy;
   logic                      install_valid;
@@ -199,6 +200,7 @@ module ormara_slice
     .install_set     (install_set),
     .install_grant   (install_grant),
     .free_count      (free_count),
+    .entries_taken   (entries_taken),
     .table_pending   (table_pending),
     .table_function  (table_function),
     .engine_valid    (engine_valid),
@@ -283,6 +285,7 @@ module ormara_slice
     .install_refused  (install_refused),
     .install_next     (install_next),
     .snapshot         (snapshot),
+    .entries_taken    (entries_taken),
     .locked           (locked),
     .record_available (record_available),
     .record_free_index(record_free_index),
@@ -398,6 +401,8 @@ module ormara_slice
     .free_count       (free_count),
     .alloc_a          (alloc_a),
     .alloc_b          (alloc_b),
+    .stage_load       (issue_valid & (issue_q.kind == KIND_INSTALL)),
+    .stage_index      (issue_q.index[ENTRY_INDEX_W-1:0]),
     .view_index       (remap_q.issue.index[ENTRY_INDEX_W-1:0]),
     .view             (view),
     .install_done     (install_done),

@@ -33,6 +33,7 @@ module slice_scheduler
   input  logic [SET_W-1:0]          install_set,
   output logic                      install_grant,
   input  logic [COUNT_W-1:0]        free_count,
+  input  logic [1:0]                entries_taken,
 
   // Colour-table writes
   input  logic                      table_pending,
@@ -98,23 +99,38 @@ module slice_scheduler
     return valid & ((kind == KIND_REQUEST) | (kind == KIND_INSTALL));
   endfunction
 
-  logic [COUNT_W:0] entries_claimed;
-  logic [COUNT_W:0] responses_claimed;
-  logic             request_room;
-  logic             move_room;
+  // The rooms are registered so that the counts stay off the path from the
+  // pick to the table SRAM. Each is worked out for the next cycle: the
+  // entries taken at this compare come off the free count, and the
+  // operation picked now joins the claims. Entries freed now are left out,
+  // which errs on the safe side.
+  logic [COUNT_W+1:0] entries_claimed;
+  logic [COUNT_W+1:0] entries_left;
+  logic [COUNT_W+1:0] responses_claimed;
+  logic               request_room;
+  logic               move_room;
 
-  assign entries_claimed   = (COUNT_W+1)'(entry_weight(issue_valid, issue_q.kind)) +
-                             (COUNT_W+1)'(entry_weight(remap_valid, remap_kind));
-  assign responses_claimed = (COUNT_W+1)'(response_count) +
-                             (COUNT_W+1)'(answer_weight(issue_valid, issue_q.kind)) +
-                             (COUNT_W+1)'(answer_weight(remap_valid, remap_kind)) +
-                             (COUNT_W+1)'(compare_answer) + (COUNT_W+1)'(data_answer);
-
-  assign response_room = responses_claimed < (COUNT_W+1)'(RESP_QUEUE_DEPTH);
+  assign entries_claimed   = (COUNT_W+2)'(entry_weight(issue_valid, issue_q.kind)) +
+                             (COUNT_W+2)'(entry_weight(issue_next_valid, issue_next.kind));
+  assign entries_left      = (COUNT_W+2)'(free_count) - (COUNT_W+2)'(entries_taken);
+  assign responses_claimed = (COUNT_W+2)'(response_count) +
+                             (COUNT_W+2)'(answer_weight(issue_valid, issue_q.kind)) +
+                             (COUNT_W+2)'(answer_weight(remap_valid, remap_kind)) +
+                             (COUNT_W+2)'(compare_answer) + (COUNT_W+2)'(data_answer) +
+                             (COUNT_W+2)'(answer_weight(issue_next_valid, issue_next.kind));
 
   // A move keeps a third entry free so lookups still find one
-  assign request_room  = (COUNT_W+1)'(free_count) > entries_claimed;
-  assign move_room     = (COUNT_W+1)'(free_count) > entries_claimed + (COUNT_W+1)'(2);
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      response_room <= 1'b0;
+      request_room  <= 1'b0;
+      move_room     <= 1'b0;
+    end else begin
+      response_room <= responses_claimed < (COUNT_W+2)'(RESP_QUEUE_DEPTH);
+      request_room  <= entries_left > entries_claimed;
+      move_room     <= entries_left > entries_claimed + (COUNT_W+2)'(2);
+    end
+  end
 
   // ==========================================================================
   // Slot choice
@@ -127,7 +143,7 @@ module slice_scheduler
   logic       engine_ready;
 
   assign install_urgent = install_valid & (install_wait == 2'd3);
-  assign request_ready  = init_done & queue_available & ~kill & request_room & response_room;
+  assign request_ready  = init_done & queue_available & request_room & response_room;
   assign engine_ready   = engine_valid & ((engine_op.kind == KIND_WALK) | move_room);
 
   always_comb begin
@@ -142,7 +158,7 @@ module slice_scheduler
       issue_next.kind        = KIND_CLEAR;
       issue_next.set_field   = clear_index;
       issue_next.function_id = clear_index[FUNC_W-1:0];
-    end else if (second_half_due && !kill) begin
+    end else if (second_half_due) begin
       issue_next.kind        = KIND_REQUEST;
       issue_next.function_id = queue_request[93:88];
       issue_next.la          = queue_request[63:34];
@@ -199,9 +215,11 @@ module slice_scheduler
       second_half_due <= 1'b0;
       install_wait    <= '0;
     end else begin
-      issue_valid     <= issue_next_valid;
+      // A request picked in the cycle of a squash is dropped here, and the
+      // queue goes back to the squashed request
+      issue_valid     <= issue_next_valid & ~(kill & (issue_next.kind == KIND_REQUEST));
       second_half_due <= issue_next_valid & (issue_next.kind == KIND_REQUEST) &
-                         issue_next.dual & ~issue_next.half;
+                         issue_next.dual & ~issue_next.half & ~kill;
       if (!install_valid || install_grant) begin
         install_wait <= '0;
       end else if (install_wait != 2'd3) begin

@@ -40,6 +40,7 @@ module tag_pipeline
   output logic                      install_refused,
   output entry_state_t              install_next,
   output logic                      snapshot,
+  output logic [1:0]                entries_taken,
 
   // Lock table
   input  logic                      locked,
@@ -554,6 +555,10 @@ module tag_pipeline
       end
     end
   end
+
+  // A move install turns its own reserved entry into the victim, so only
+  // other allocations take entries from the free pool
+  assign entries_taken = 2'(alloc_a.valid) + 2'(alloc_b.valid & (op.kind != KIND_INSTALL));
 
   // ==========================================================================
   // Lock record row
