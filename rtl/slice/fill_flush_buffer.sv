@@ -22,6 +22,7 @@ module fill_flush_buffer
   output logic [ENTRY_INDEX_W-1:0]  first_free,
   output logic [ENTRY_INDEX_W-1:0]  second_free,
   output logic [COUNT_W-1:0]        free_count,
+  output logic [ENTRY_INDEX_W-1:0]  reserved_index,
 
   // Compare-stage updates
   input  entry_alloc_t              alloc_a,
@@ -94,7 +95,6 @@ module fill_flush_buffer
   logic [1:0]             words        [DEPTH];
   logic [1:0]             outcomes     [DEPTH];
   logic                   dirty        [DEPTH];
-  logic [ENTRY_INDEX_W-1:0] partners   [DEPTH];
   logic [LINE_W-1:0]      lines        [DEPTH];
 
   // ==========================================================================
@@ -154,6 +154,17 @@ module fill_flush_buffer
   end
 
   logic [15:0] free_rest;
+  logic [15:0] reserved;
+
+  // Every move holds one reserved entry, and any of them serves its victim
+  always_comb begin
+    reserved = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      reserved[entry] = state[entry] == ENTRY_RESERVED;
+    end
+  end
+
+  assign reserved_index = ENTRY_INDEX_W'(lowest_index(reserved));
 
   assign first_free  = ENTRY_INDEX_W'(lowest_index(free));
   assign free_rest   = free & ~(16'd1 << first_free);
@@ -202,7 +213,6 @@ module fill_flush_buffer
     view.value       = values[view_index];
     view.outcome     = outcomes[view_index];
     view.dirty       = stage_dirty;
-    view.partner     = partners[view_index];
     view.data_word   = lines[view_index][words[view_index]*ENTRY_W +: ENTRY_W];
   end
 
@@ -409,7 +419,6 @@ module fill_flush_buffer
       fields_info.word         = fields.word;
       fields_info.outcome      = fields.outcome;
       fields_info.dirty        = fields.dirty;
-      fields_info.partner      = fields.partner;
     end
 
     always_ff @(posedge info_clk) begin
@@ -428,7 +437,6 @@ module fill_flush_buffer
     assign words[entry]        = info.word;
     assign outcomes[entry]     = info.outcome;
     assign dirty[entry]        = info.dirty;
-    assign partners[entry]     = info.partner;
 
     // An update's new entry waits here for the fill, then trades places with
     // the entry from memory, which its response returns

@@ -120,6 +120,7 @@ module ormara_slice
   logic [ENTRY_INDEX_W-1:0]  first_free;
   logic [ENTRY_INDEX_W-1:0]  second_free;
   logic [COUNT_W-1:0]        free_count;
+  logic [ENTRY_INDEX_W-1:0]  reserved_index;
   entry_alloc_t              alloc_a;
   entry_alloc_t              alloc_b;
   entry_view_t               view;
@@ -278,6 +279,7 @@ module ormara_slice
     .free_two         (free_two),
     .first_free       (first_free),
     .second_free      (second_free),
+    .reserved_index   (reserved_index),
     .view             (view),
     .alloc_a          (alloc_a),
     .alloc_b          (alloc_b),
@@ -399,6 +401,7 @@ module ormara_slice
     .first_free       (first_free),
     .second_free      (second_free),
     .free_count       (free_count),
+    .reserved_index   (reserved_index),
     .alloc_a          (alloc_a),
     .alloc_b          (alloc_b),
     .stage_load       (issue_valid & (issue_q.kind == KIND_INSTALL)),

@@ -153,7 +153,6 @@ package ormara_slice_pkg;
     logic [1:0]             word;
     logic [1:0]             outcome;
     logic                   dirty;
-    logic [ENTRY_INDEX_W-1:0] partner;
   } entry_alloc_t;
 
   // Entry fields kept from allocation
@@ -170,7 +169,6 @@ package ormara_slice_pkg;
     logic [1:0]             word;
     logic [1:0]             outcome;
     logic                   dirty;
-    logic [ENTRY_INDEX_W-1:0] partner;
   } entry_info_t;
 
   // Entry fields seen by an install at compare
@@ -186,7 +184,6 @@ package ormara_slice_pkg;
     logic [ENTRY_W-1:0]     value;
     logic [1:0]             outcome;
     logic                   dirty;
-    logic [ENTRY_INDEX_W-1:0] partner;
     logic [ENTRY_W-1:0]     data_word;
   } entry_view_t;
 

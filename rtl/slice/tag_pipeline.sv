@@ -33,6 +33,7 @@ module tag_pipeline
   input  logic                      free_two,
   input  logic [ENTRY_INDEX_W-1:0]  first_free,
   input  logic [ENTRY_INDEX_W-1:0]  second_free,
+  input  logic [ENTRY_INDEX_W-1:0]  reserved_index,
   input  entry_view_t               view,
   output entry_alloc_t              alloc_a,
   output entry_alloc_t              alloc_b,
@@ -240,7 +241,6 @@ module tag_pipeline
     alloc_a.tag         = request_tag;
     alloc_a.value       = request_value;
     alloc_a.word        = op.word;
-    alloc_a.partner     = second_free;
     alloc_b             = '0;
     alloc_b.index       = second_free;
     alloc_b.function_id = op.function_id;
@@ -457,10 +457,10 @@ module tag_pipeline
                 row_word                     = way_word(1'b1, view.dirty, view.la);
                 install_next                 = ENTRY_WRITING;
 
-                // The partner entry kept for this move takes a dirty victim,
-                // else it goes back to the free pool
+                // A reserved entry takes a dirty victim, else it goes back to
+                // the free pool
                 alloc_b.valid       = 1'b1;
-                alloc_b.index       = view.partner;
+                alloc_b.index       = reserved_index;
                 alloc_b.state       = victim_dirty ? ENTRY_WB_DATA : ENTRY_FREE;
                 alloc_b.engine      = 1'b1;
                 alloc_b.function_id = view.function_id;
@@ -470,7 +470,7 @@ module tag_pipeline
                   compare_next.data_set      = remap_q.set;
                   compare_next.data_way      = victim_way;
                   compare_next.capture       = 1'b1;
-                  compare_next.capture_entry = view.partner;
+                  compare_next.capture_entry = reserved_index;
                 end
               end
             end
