@@ -247,10 +247,12 @@ module fill_flush_buffer
   // Memory request registers
   // ==========================================================================
 
-  logic               rd_load;
+  logic                     rd_load;
   logic [ENTRY_INDEX_W-1:0] rd_pick;
-  logic               wb_load;
+  logic [ENTRY_INDEX_W-1:0] rd_entry;
+  logic                     wb_load;
   logic [ENTRY_INDEX_W-1:0] wb_pick;
+  logic [ENTRY_INDEX_W-1:0] wb_entry;
 
   assign rd_pick = ENTRY_INDEX_W'(lowest_index(fill_send));
   assign rd_load = (|fill_send) & (~mem_rd_valid | mem_rd_ready);
@@ -260,15 +262,15 @@ module fill_flush_buffer
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       mem_rd_valid <= 1'b0;
-      mem_rd_id    <= '0;
+      rd_entry     <= '0;
       mem_rd_addr  <= '0;
       mem_wb_valid <= 1'b0;
-      mem_wb_id    <= '0;
+      wb_entry     <= '0;
       mem_wb_addr  <= '0;
     end else begin
       if (rd_load) begin
         mem_rd_valid <= 1'b1;
-        mem_rd_id    <= ENTRY_ID_W'(rd_pick);
+        rd_entry     <= rd_pick;
         mem_rd_addr  <= {functions[rd_pick], addresses[rd_pick]};
       end else if (mem_rd_ready) begin
         mem_rd_valid <= 1'b0;
@@ -276,13 +278,16 @@ module fill_flush_buffer
 
       if (wb_load) begin
         mem_wb_valid <= 1'b1;
-        mem_wb_id    <= ENTRY_ID_W'(wb_pick);
+        wb_entry     <= wb_pick;
         mem_wb_addr  <= {functions[wb_pick], addresses[wb_pick]};
       end else if (mem_wb_ready) begin
         mem_wb_valid <= 1'b0;
       end
     end
   end
+
+  assign mem_rd_id = ENTRY_ID_W'(rd_entry);
+  assign mem_wb_id = ENTRY_ID_W'(wb_entry);
 
   logic wb_data_clk;
 
