@@ -203,10 +203,8 @@ module fill_flush_buffer
 
   always_comb begin
     view.state       = stage_state;
-    view.requested   = requested[view_index];
     view.function_id = functions[view_index];
     view.la          = addresses[view_index];
-    view.set         = sets[view_index];
     view.way         = stage_way;
     view.op          = stage_op;
     view.tag         = tags[view_index];

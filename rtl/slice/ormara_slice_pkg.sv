@@ -174,10 +174,8 @@ package ormara_slice_pkg;
   // Entry fields seen by an install at compare
   typedef struct packed {
     entry_state_t           state;
-    logic                   requested;
     logic [FUNC_W-1:0]      function_id;
     logic [LA_W-1:0]        la;
-    logic [SET_W-1:0]       set;
     logic [WAY_W-1:0]       way;
     logic [1:0]             op;
     logic [TAG_W-1:0]       tag;

@@ -224,13 +224,13 @@ module tag_pipeline
   assign entries_ok   = free_one & (~target_dirty | free_two);
 
   always_comb begin
-    compare_next      = '0;
-    compare_next.kind = op.kind;
-    compare_next.tag  = request_tag;
-    compare_next.word = op.word;
+    compare_next        = '0;
+    compare_next.kind   = op.kind;
+    compare_next.tag    = request_tag;
+    compare_next.word   = op.word;
     compare_next.record = record_free_index;
-    refuse            = 1'b0;
-    queue_accept      = 1'b0;
+    refuse              = 1'b0;
+    queue_accept        = 1'b0;
 
     alloc_a             = '0;
     alloc_a.index       = first_free;
@@ -241,27 +241,28 @@ module tag_pipeline
     alloc_a.tag         = request_tag;
     alloc_a.value       = request_value;
     alloc_a.word        = op.word;
+
     alloc_b             = '0;
     alloc_b.index       = second_free;
     alloc_b.function_id = op.function_id;
     alloc_b.la          = target_la;
 
-    record_fields      = '0;
-    record_fields.set  = remap_q.set;
+    record_fields       = '0;
+    record_fields.set   = remap_q.set;
     record_fields.entry = op.index[ENTRY_INDEX_W-1:0];
-    row_way           = hit_way;
-    row_word          = '0;
+    row_way             = hit_way;
+    row_word            = '0;
 
-    install_done    = 1'b0;
-    install_refused = 1'b0;
-    install_next    = ENTRY_FREE;
-    confirm         = 1'b0;
-    cancel          = 1'b0;
-    tentative_index = compare_q.record;
-    snapshot        = 1'b0;
-    walk_result     = 1'b0;
-    move_result     = 1'b0;
-    engine_refused  = 1'b0;
+    install_done        = 1'b0;
+    install_refused     = 1'b0;
+    install_next        = ENTRY_FREE;
+    confirm             = 1'b0;
+    cancel              = 1'b0;
+    tentative_index     = compare_q.record;
+    snapshot            = 1'b0;
+    walk_result         = 1'b0;
+    move_result         = 1'b0;
+    engine_refused      = 1'b0;
 
     if (live) begin
       case (op.kind)
@@ -271,7 +272,7 @@ module tag_pipeline
         // --------------------------------------------------------------------
         KIND_REQUEST: begin
           if (pair_dead) begin
-            compare_next.kind = KIND_REQUEST;
+            // Old-set half of a request that its new-set half answered
           end else if (no_range) begin
             if (match) begin
               refuse = 1'b1;
@@ -283,56 +284,50 @@ module tag_pipeline
           end else if (locked || match) begin
             refuse = 1'b1;
           end else if (hit) begin
+            compare_next.answer    = 1'b1;
+            compare_next.outcome   = hit_outcome;
+            compare_next.way       = hit_way;
+            compare_next.from_line = 1'b1;
+            compare_next.value     = request_value;
             compare_next.data_read = 1'b1;
             compare_next.data_set  = remap_q.set;
             compare_next.data_way  = hit_way;
-            compare_next.way       = hit_way;
-            compare_next.outcome   = hit_outcome;
-            compare_next.from_line = 1'b1;
-            compare_next.value     = request_value;
-            compare_next.answer    = 1'b1;
-            case (op.op)
-              OP_UPDATE: begin
-                if (!record_available) begin
-                  refuse = 1'b1;
-                end else begin
-                  record_fields.valid      = 1'b1;
-                  record_fields.way        = hit_way;
-                  record_fields.line_write = 1'b1;
-                  row_word                = way_word(1'b1, 1'b1, op.la);
-                  compare_next.merge      = 1'b1;
-                end
-              end
-              OP_CLEAN, OP_INVALIDATE: begin
-                if (way_dirty[hit_way]) begin
-                  if (!free_one) begin
-                    refuse = 1'b1;
-                  end else begin
-                    alloc_a.valid             = 1'b1;
-                    alloc_a.state             = ENTRY_WB_DATA;
-                    alloc_a.requested         = 1'b1;
-                    alloc_a.way               = hit_way;
-                    alloc_a.outcome           = hit_outcome;
-                    compare_next.answer       = 1'b0;
-                    compare_next.capture      = 1'b1;
-                    compare_next.capture_entry = first_free;
-                  end
-                end else if (op.op == OP_INVALIDATE) begin
-                  if (!record_available) begin
-                    refuse = 1'b1;
-                  end else begin
-                    record_fields.valid = 1'b1;
-                    record_fields.way   = hit_way;
-                  end
-                end
-              end
-              default: refuse = 1'b0;
-            endcase
-            if (!refuse) begin
-              queue_accept           = 1'b1;
-              compare_next.pair_done = ~final_half;
+
+            // Update: set the dirty bit and merge the entry under the lock
+            if (op.op == OP_UPDATE) begin
+              refuse                   = ~record_available;
+              record_fields.valid      = 1'b1;
+              record_fields.way        = hit_way;
+              record_fields.line_write = 1'b1;
+              row_word                 = way_word(1'b1, 1'b1, op.la);
+              compare_next.merge       = 1'b1;
             end
+
+            // Clean or invalidate of a dirty line answers after its write
+            // response, and its entry holds the way until then
+            if ((op.op == OP_CLEAN || op.op == OP_INVALIDATE) && way_dirty[hit_way]) begin
+              refuse                     = ~free_one;
+              alloc_a.valid              = 1'b1;
+              alloc_a.state              = ENTRY_WB_DATA;
+              alloc_a.requested          = 1'b1;
+              alloc_a.way                = hit_way;
+              alloc_a.outcome            = hit_outcome;
+              compare_next.answer        = 1'b0;
+              compare_next.capture       = 1'b1;
+              compare_next.capture_entry = first_free;
+            end
+
+            // Invalidate of a clean line
+            if (op.op == OP_INVALIDATE && !way_dirty[hit_way]) begin
+              refuse              = ~record_available;
+              record_fields.valid = 1'b1;
+              record_fields.way   = hit_way;
+            end
+
+            queue_accept           = ~refuse;
+            compare_next.pair_done = ~final_half;
           end else if (!final_half) begin
+            // New-set miss: the old-set half decides, with this set's victim
             compare_next.pass         = 1'b1;
             compare_next.pass_set     = remap_q.set;
             compare_next.victim_found = victim_found;
@@ -340,12 +335,15 @@ module tag_pipeline
             compare_next.victim_valid = victim_valid;
             compare_next.victim_dirty = victim_dirty;
             compare_next.victim_la    = victim_la;
+
+            // The victim's invalidation is prepared now and kept only if the
+            // old set misses too
             if (fill_op && victim_found && victim_valid && record_available) begin
               record_fields.valid     = 1'b1;
               record_fields.tentative = 1'b1;
               record_fields.way       = victim_way;
-              row_way                = victim_way;
-              compare_next.tentative = 1'b1;
+              row_way                 = victim_way;
+              compare_next.tentative  = 1'b1;
             end
           end else if (releasing) begin
             queue_accept         = 1'b1;
@@ -358,27 +356,27 @@ module tag_pipeline
           end else if (!target_found || !lock_ok || !entries_ok) begin
             refuse = 1'b1;
           end else begin
-            queue_accept      = 1'b1;
-            alloc_a.valid     = 1'b1;
-            alloc_a.state     = ENTRY_FILL_SEND;
-            alloc_a.set       = target_set;
-            alloc_a.way       = target_way;
-            alloc_a.outcome   = OUT_MISS;
-            alloc_a.dirty     = op.op == OP_UPDATE;
+            queue_accept    = 1'b1;
+            alloc_a.valid   = 1'b1;
+            alloc_a.state   = ENTRY_FILL_SEND;
+            alloc_a.set     = target_set;
+            alloc_a.way     = target_way;
+            alloc_a.outcome = OUT_MISS;
+            alloc_a.dirty   = op.op == OP_UPDATE;
 
-            // A valid victim is invalidated under the set lock before the
-            // lock is released, so later requests to it miss
-            if (target_valid) begin
-              if (pass_in) begin
-                confirm = 1'b1;
-              end else begin
-                record_fields.valid = 1'b1;
-                record_fields.set   = target_set;
-                record_fields.way   = target_way;
-                row_way            = target_way;
-              end
+            // A valid victim is invalidated before the lock is released, so
+            // that a later update of it misses instead of writing a way that
+            // the fill will overwrite
+            if (target_valid && pass_in) begin
+              confirm = 1'b1;
+            end else if (target_valid) begin
+              record_fields.valid = 1'b1;
+              record_fields.set   = target_set;
+              record_fields.way   = target_way;
+              row_way             = target_way;
             end
 
+            // Dirty victim
             if (target_dirty) begin
               alloc_b.valid              = 1'b1;
               alloc_b.state              = ENTRY_WB_DATA;
@@ -390,98 +388,95 @@ module tag_pipeline
             end
           end
 
-          if (pass_in && compare_q.tentative && !confirm) begin
-            cancel = 1'b1;
-          end
+          cancel              = pass_in & compare_q.tentative & ~confirm;
           compare_next.squash = refuse;
         end
 
         // --------------------------------------------------------------------
-        // Buffer entries: fill install, write-back finish, error answers,
-        // move install
+        // Buffer entries
         // --------------------------------------------------------------------
         KIND_INSTALL: begin
           compare_next.tag  = view.tag;
           compare_next.word = '0;
-          record_fields.entry = op.index[ENTRY_INDEX_W-1:0];
+
           case (view.state)
+            // Fill install, which answers the miss
             ENTRY_FILL_READY: begin
-              if (locked || !record_available) begin
-                refuse = 1'b1;
-              end else begin
-                record_fields.valid           = 1'b1;
-                record_fields.way             = view.way;
-                record_fields.line_write      = 1'b1;
-                record_fields.line_from_entry = 1'b1;
-                row_way                      = view.way;
-                row_word                     = way_word(1'b1, view.op == OP_UPDATE, view.la);
-                install_next                 = ENTRY_WRITING;
-                compare_next.answer          = 1'b1;
-                compare_next.outcome         = OUT_MISS;
-                compare_next.way             = view.way;
-                compare_next.value           = view.value;
-              end
+              refuse                        = locked | ~record_available;
+              record_fields.valid           = 1'b1;
+              record_fields.way             = view.way;
+              record_fields.line_write      = 1'b1;
+              record_fields.line_from_entry = 1'b1;
+              row_way                       = view.way;
+              row_word                      = way_word(1'b1, view.op == OP_UPDATE, view.la);
+              install_next                  = ENTRY_WRITING;
+              compare_next.answer           = 1'b1;
+              compare_next.outcome          = OUT_MISS;
+              compare_next.way              = view.way;
+              compare_next.value            = view.value;
             end
+
+            // Clean or invalidate after a good write response
             ENTRY_WB_DONE: begin
-              if (locked || !record_available) begin
-                refuse = 1'b1;
-              end else begin
-                record_fields.valid   = 1'b1;
-                record_fields.way     = view.way;
-                row_way              = view.way;
-                row_word             = (view.op == OP_INVALIDATE) ? '0 :
-                                       way_word(1'b1, 1'b0, view.la);
-                install_next         = ENTRY_FREE;
-                compare_next.answer  = 1'b1;
-                compare_next.outcome = view.outcome;
-                compare_next.flag    = 1'b1;
-                compare_next.way     = view.way;
-                compare_next.value   = view.data_word;
-              end
+              refuse               = locked | ~record_available;
+              record_fields.valid  = 1'b1;
+              record_fields.way    = view.way;
+              row_way              = view.way;
+              row_word             = (view.op == OP_INVALIDATE) ? '0 :
+                                     way_word(1'b1, 1'b0, view.la);
+              install_next         = ENTRY_FREE;
+              compare_next.answer  = 1'b1;
+              compare_next.outcome = view.outcome;
+              compare_next.flag    = 1'b1;
+              compare_next.way     = view.way;
+              compare_next.value   = view.data_word;
             end
+
+            // Failed fill or failed clean: answer only
             ENTRY_FILL_ERROR, ENTRY_WB_ERROR: begin
               install_next         = ENTRY_FREE;
               compare_next.answer  = 1'b1;
               compare_next.outcome = OUT_ERROR;
               compare_next.flag    = 1'b1;
             end
-            ENTRY_MOVE_READY: begin
-              if (locked || !victim_found || !record_available) begin
-                refuse = 1'b1;
-              end else begin
-                record_fields.valid           = 1'b1;
-                record_fields.way             = victim_way;
-                record_fields.line_write      = 1'b1;
-                record_fields.line_from_entry = 1'b1;
-                row_way                      = victim_way;
-                row_word                     = way_word(1'b1, view.dirty, view.la);
-                install_next                 = ENTRY_WRITING;
 
-                // A reserved entry takes a dirty victim, else it goes back to
-                // the free pool
-                alloc_b.valid       = 1'b1;
-                alloc_b.index       = reserved_index;
-                alloc_b.state       = victim_dirty ? ENTRY_WB_DATA : ENTRY_FREE;
-                alloc_b.engine      = 1'b1;
-                alloc_b.function_id = view.function_id;
-                alloc_b.la          = victim_la;
-                if (victim_dirty) begin
-                  compare_next.data_read     = 1'b1;
-                  compare_next.data_set      = remap_q.set;
-                  compare_next.data_way      = victim_way;
-                  compare_next.capture       = 1'b1;
-                  compare_next.capture_entry = reserved_index;
-                end
+            // Move install into the new set, evicting as a miss does
+            ENTRY_MOVE_READY: begin
+              refuse                        = locked | ~victim_found | ~record_available;
+              record_fields.valid           = 1'b1;
+              record_fields.way             = victim_way;
+              record_fields.line_write      = 1'b1;
+              record_fields.line_from_entry = 1'b1;
+              row_way                       = victim_way;
+              row_word                      = way_word(1'b1, view.dirty, view.la);
+              install_next                  = ENTRY_WRITING;
+
+              // The move's reserved entry takes a dirty victim, else it goes
+              // back to the free pool
+              alloc_b.valid       = 1'b1;
+              alloc_b.index       = reserved_index;
+              alloc_b.state       = victim_dirty ? ENTRY_WB_DATA : ENTRY_FREE;
+              alloc_b.engine      = 1'b1;
+              alloc_b.function_id = view.function_id;
+              alloc_b.la          = victim_la;
+              if (victim_dirty) begin
+                compare_next.data_read     = 1'b1;
+                compare_next.data_set      = remap_q.set;
+                compare_next.data_way      = victim_way;
+                compare_next.capture       = 1'b1;
+                compare_next.capture_entry = reserved_index;
               end
             end
+
             default: refuse = 1'b1;
           endcase
+
           install_done    = ~refuse;
           install_refused = refuse;
         end
 
         // --------------------------------------------------------------------
-        // Lock record writes: the tag row was written at the remap edge
+        // Lock record write, whose tag row went in at the remap edge
         // --------------------------------------------------------------------
         KIND_WRITE: begin
           compare_next.data_write = record_line_write;
@@ -491,47 +486,50 @@ module tag_pipeline
         end
 
         // --------------------------------------------------------------------
-        // Migration walk and moves
+        // Migration
         // --------------------------------------------------------------------
         KIND_WALK: begin
           walk_result    = 1'b1;
           engine_refused = locked;
         end
 
+        // A line that has left the old set, or whose new set is the old one,
+        // needs nothing
         KIND_MOVE: begin
           move_result = 1'b1;
-          if (!hit) begin
-            refuse = 1'b0;
-          end else if (remap_q.cur_valid && remap_q.new_set == remap_q.set) begin
-            refuse = 1'b0;
-          end else if (locked || match || !record_available) begin
-            refuse = 1'b1;
-          end else if (remap_q.cur_valid && !free_two) begin
-            refuse = 1'b1;
-          end else if (!remap_q.cur_valid && way_dirty[hit_way] && !free_one) begin
-            refuse = 1'b1;
-          end else begin
+          if (hit && !(remap_q.cur_valid && remap_q.new_set == remap_q.set)) begin
+            refuse              = locked | match | ~record_available;
             record_fields.valid = 1'b1;
             record_fields.way   = hit_way;
-            if (remap_q.cur_valid || way_dirty[hit_way]) begin
-              alloc_a.valid              = 1'b1;
-              alloc_a.engine             = 1'b1;
+
+            // Move: the line and a reserved entry for its victim
+            if (remap_q.cur_valid) begin
+              refuse         = refuse | ~free_two;
+              alloc_a.valid  = 1'b1;
+              alloc_a.state  = ENTRY_MOVE_DATA;
+              alloc_a.set    = remap_q.new_set;
+              alloc_a.dirty  = way_dirty[hit_way];
+              alloc_a.engine = 1'b1;
+              alloc_b.valid  = 1'b1;
+              alloc_b.state  = ENTRY_RESERVED;
+              alloc_b.engine = 1'b1;
+            end
+
+            // Release: write back a dirty line, drop a clean one
+            if (!remap_q.cur_valid && way_dirty[hit_way]) begin
+              refuse               = refuse | ~free_one;
+              alloc_a.valid        = 1'b1;
+              alloc_a.state        = ENTRY_WB_DATA;
+              alloc_a.from_release = 1'b1;
+              alloc_a.engine       = 1'b1;
+            end
+
+            if (alloc_a.valid) begin
               compare_next.data_read     = 1'b1;
               compare_next.data_set      = remap_q.set;
               compare_next.data_way      = hit_way;
               compare_next.capture       = 1'b1;
               compare_next.capture_entry = first_free;
-            end
-            if (remap_q.cur_valid) begin
-              alloc_a.state  = ENTRY_MOVE_DATA;
-              alloc_a.set    = remap_q.new_set;
-              alloc_a.dirty  = way_dirty[hit_way];
-              alloc_b.valid  = 1'b1;
-              alloc_b.state  = ENTRY_RESERVED;
-              alloc_b.engine = 1'b1;
-            end else begin
-              alloc_a.state        = ENTRY_WB_DATA;
-              alloc_a.from_release = 1'b1;
             end
           end
           engine_refused = refuse;
@@ -542,8 +540,9 @@ module tag_pipeline
         default: refuse = 1'b0;
       endcase
 
-      // A refused operation leaves no trace beyond its squash
+      // A refused operation leaves nothing behind but its squash
       if (refuse) begin
+        queue_accept           = 1'b0;
         compare_next.answer    = 1'b0;
         compare_next.data_read = 1'b0;
         compare_next.merge     = 1'b0;
