@@ -140,7 +140,7 @@ module color_remap
   assign offset     = set_offset(issue_q.la);
   assign prev_index = (issue_q.kind == KIND_REQUEST) ? offset : issue_q.set_field;
 
-  // Colour-table data into the tag address: one of the two tight paths
+  // Table data to tag address is one of the two critical SRAM paths
   assign cur_set  = table_read_data[11:4]  + (offset     & range_mask(table_read_data[3:0]));
   assign prev_set = table_read_data[24:17] + (prev_index & range_mask(table_read_data[16:13]));
 

@@ -180,8 +180,8 @@ module fill_flush_buffer
   end
 
   // Install view. The fields that steer the compare decision are taken a
-  // stage early, from the issue register, to keep the entry mux off that
-  // path; an entry does not change state while its install is in flight.
+  // stage early from the issue register, which keeps the entry mux off that
+  // path. An entry does not change state while its install is in flight.
   entry_state_t     stage_state;
   logic [1:0]       stage_op;
   logic [WAY_W-1:0] stage_way;

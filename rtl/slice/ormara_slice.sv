@@ -307,8 +307,8 @@ module ormara_slice
     .compare_q        (compare_q)
   );
 
-  // A record frees at its line write only if it has one; otherwise it went
-  // at the tag write and may already belong to a newer operation
+  // A record without a line write was freed at its tag write and may
+  // already belong to a newer operation, so only a line write frees it here
   assign line_done = compare_valid & (compare_q.kind == KIND_WRITE) & compare_q.data_write;
 
   set_lock_table u_lock_table (

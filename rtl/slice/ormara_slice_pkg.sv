@@ -222,7 +222,7 @@ package ormara_slice_pkg;
     return result;
   endfunction
 
-  // One tag way word: valid, dirty and line address
+  // Tag way word
   function automatic logic [WAY_BITS-1:0] way_word(input logic valid, input logic dirty,
                                                     input logic [LA_W-1:0] la);
     return {valid, dirty, la};

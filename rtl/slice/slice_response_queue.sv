@@ -29,7 +29,7 @@ module slice_response_queue
   logic [CREDIT_W-1:0]   credits;
 
   // ==========================================================================
-  // Send choice: the queue head first, else the new response directly
+  // Send choice
   // ==========================================================================
 
   logic      queued;

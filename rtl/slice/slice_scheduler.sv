@@ -62,20 +62,15 @@ module slice_scheduler
   // Post-reset clear
   // ==========================================================================
 
-  logic             clearing;
   logic [SET_W-1:0] clear_index;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      clearing    <= 1'b1;
       clear_index <= '0;
       init_done   <= 1'b0;
-    end else if (clearing) begin
+    end else if (!init_done) begin
       clear_index <= clear_index + 1'b1;
-      if (clear_index == SET_W'(SETS - 1)) begin
-        clearing  <= 1'b0;
-        init_done <= 1'b1;
-      end
+      init_done   <= clear_index == SET_W'(SETS - 1);
     end
   end
 
@@ -99,11 +94,11 @@ module slice_scheduler
     return valid & ((kind == KIND_REQUEST) | (kind == KIND_INSTALL));
   endfunction
 
-  // The rooms are registered so that the counts stay off the path from the
-  // pick to the table SRAM. Each is worked out for the next cycle: the
-  // entries taken at this compare come off the free count, and the
-  // operation picked now joins the claims. Entries freed now are left out,
-  // which errs on the safe side.
+  // The rooms are registered to keep the counts off the path from the pick
+  // to the table SRAM, so each is worked out for the next cycle. Entries
+  // taken at this compare come off the free count, and the operation picked
+  // now joins the claims. Entries freed now are left out, which errs on the
+  // safe side.
   logic [COUNT_W+1:0] entries_claimed;
   logic [COUNT_W+1:0] entries_left;
   logic [COUNT_W+1:0] responses_claimed;
@@ -154,7 +149,7 @@ module slice_scheduler
     install_grant    = 1'b0;
     engine_grant     = 1'b0;
 
-    if (clearing) begin
+    if (!init_done) begin
       issue_next.kind        = KIND_CLEAR;
       issue_next.set_field   = clear_index;
       issue_next.function_id = clear_index[FUNC_W-1:0];

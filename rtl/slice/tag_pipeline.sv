@@ -138,8 +138,11 @@ module tag_pipeline
   end
 
   // ==========================================================================
-  // Victim choice: an invalid way first, else a random way, never a held one
+  // Victim choice
   // ==========================================================================
+
+  // An invalid way goes first, else the first way from a random start. A way
+  // that a buffer entry holds is never taken.
 
   logic [WAYS-1:0]  candidates;
   logic [WAYS-1:0]  empty_ways;
@@ -293,7 +296,7 @@ module tag_pipeline
             compare_next.data_set  = remap_q.set;
             compare_next.data_way  = hit_way;
 
-            // Update: set the dirty bit and merge the entry under the lock
+            // An update sets the dirty bit and merges its entry under the lock
             if (op.op == OP_UPDATE) begin
               refuse                   = ~record_available;
               record_fields.valid      = 1'b1;
@@ -327,7 +330,7 @@ module tag_pipeline
             queue_accept           = ~refuse;
             compare_next.pair_done = ~final_half;
           end else if (!final_half) begin
-            // New-set miss: the old-set half decides, with this set's victim
+            // New-set miss, decided by the old-set half with this set's victim
             compare_next.pass         = 1'b1;
             compare_next.pass_set     = remap_q.set;
             compare_next.victim_found = victim_found;
@@ -432,7 +435,7 @@ module tag_pipeline
               compare_next.value   = view.data_word;
             end
 
-            // Failed fill or failed clean: answer only
+            // Failed fill or clean, answered only
             ENTRY_FILL_ERROR, ENTRY_WB_ERROR: begin
               install_next         = ENTRY_FREE;
               compare_next.answer  = 1'b1;
@@ -502,7 +505,7 @@ module tag_pipeline
             record_fields.valid = 1'b1;
             record_fields.way   = hit_way;
 
-            // Move: the line and a reserved entry for its victim
+            // A move takes the line and a reserved entry for its victim
             if (remap_q.cur_valid) begin
               refuse         = refuse | ~free_two;
               alloc_a.valid  = 1'b1;
@@ -515,7 +518,7 @@ module tag_pipeline
               alloc_b.engine = 1'b1;
             end
 
-            // Release: write back a dirty line, drop a clean one
+            // A release writes back a dirty line and drops a clean one
             if (!remap_q.cur_valid && way_dirty[hit_way]) begin
               refuse               = refuse | ~free_one;
               alloc_a.valid        = 1'b1;
