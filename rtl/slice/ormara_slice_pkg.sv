@@ -15,8 +15,8 @@ package ormara_slice_pkg;
   localparam int LOCK_RECORDS        = 4;
   localparam int RECORD_INDEX_W      = 2;
   localparam int RESP_QUEUE_DEPTH    = 8;
-  localparam int OP_INDEX_W          = 4;
   localparam int ENTRY_INDEX_W       = (BUFFER_DEPTH > 1) ? $clog2(BUFFER_DEPTH) : 1;
+  localparam int OP_INDEX_W          = (ENTRY_INDEX_W > QUEUE_INDEX_W) ? ENTRY_INDEX_W : QUEUE_INDEX_W;
   localparam int COUNT_W             = 4;
   localparam int WAY_BITS            = LINE_W / WAYS;
 
