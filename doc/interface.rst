@@ -184,6 +184,10 @@ The outcome and entry of each operation are as follows.
 
 A lookup or update that misses fills the line from DRAM before it
 answers, and the outcome miss means that the line has been filled.
+The miss invalidates its victim's tag at once, clean or dirty, so a
+request to the victim after that point misses too, and a dirty victim's
+line is held by its write-back until the write response.
+A fill that fails leaves its way invalid.
 An update writes its new entry into the cached line and marks the line
 dirty, after the fill where it missed.
 A clean of a dirty line writes the line back, clears the dirty bit, and
@@ -213,6 +217,8 @@ For outcome 3 (error), flag gives the cause and entry and way are 0.
 An update that fails with an error writes nothing.
 A clean or invalidate whose write-back fails keeps the line, and the
 line stays dirty.
+A clean or invalidate of a dirty line changes the tag only after a good
+write response, and requests to the line wait until then.
 
 3.4 Latency
 -----------
@@ -398,10 +404,18 @@ old set, in two slice cycles.
 A hit in the old set answers with outcome 1, and a miss in both fills
 into the new set.
 
-A move copies the line into a buffer entry, installs it in the new set,
-and invalidates the old copy.
+A move reads the line into a buffer entry and invalidates the old copy
+under the set lock in the same read, then installs the line in the new
+set.
+The entry's address match holds every request to that line from the
+read until the install, so no request sees the line missing.
+Before its read, a move reserves a second buffer entry for a victim, and
+a move issues only while at least three entries are free, so that
+lookups can always still allocate.
 Where the new set has no free way, the install evicts a victim as a miss
-does, and a dirty victim is written back first.
+does, and a dirty victim is written back from the reserved entry.
+The engine reports its walk done only when every move has installed and
+every victim and release write-back has its write response.
 
 5.4 Release
 -----------
@@ -410,8 +424,9 @@ A release is a resize with no new range.
 The color table then holds F's range only as its previous range.
 The engines walk it, write back every dirty line of F and drop every
 line.
-During a release, a request of F that hits is served normally, and one
-that misses is answered with error cause 0 and allocates nothing.
+During a release, a request of F that hits is served from the previous
+range and answered with outcome 1, and one that misses is answered with
+error cause 0 and allocates nothing.
 A release that meets a write-back error ends with the error bit set in
 STATUS.
 

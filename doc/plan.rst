@@ -402,9 +402,28 @@ IR figures rest on this abstract SRAM power and are estimates.
 =========
 
 The fill and flush buffer depth moves the slice's size most.
-It is planned at 8 entries and may be set from 4 to 12 after the first
-synthesis, to come nearest 26,000 instances a slice.
+It was planned at 8 entries, to be set from 4 to 12 after the first
+synthesis so as to come nearest 26,000 instances a slice.
 Lookup rate does not depend on it, but miss overlap does.
+The first synthesis of the complete slice RTL, at the slow corner with
+the SRAMs as black boxes, gave the counts in the table below.
+
+.. table:: Slice size by buffer depth, first synthesis
+
+   =============  ===========  =========
+   Buffer depth   Instances    Registers
+   =============  ===========  =========
+   4              12,696       4,293
+   8              17,267       5,286
+   12             21,702       6,281
+   =============  ===========  =========
+
+Each entry adds about 1,100 instances, most of them its 128-bit line
+register and its address compare.
+The depth is set to 12, the count nearest 26,000.
+The slice stays about 4,300 instances short of the estimate at that
+depth, before scan, clock tree and repair buffers are added, and no
+logic is added to make up the difference.
 SLVT cells stay at or below 32% of the instances.
 
 9. Verification

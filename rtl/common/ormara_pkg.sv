@@ -29,7 +29,7 @@ package ormara_pkg;
   localparam int CT_W        = 26;
 
   // Fill and flush buffer depth, set from trial synthesis (4 to 12)
-  localparam int BUFFER_DEPTH = 8;
+  localparam int BUFFER_DEPTH = 12;
 
   // Queue depths
   localparam int INPUT_QUEUE_DEPTH = 8;
