@@ -1,0 +1,76 @@
+{
+  "top": "ormara_mc",
+  "files": [
+    "rtl/common/ormara_pkg.sv",
+    "rtl/slice/ormara_slice_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_64x28.sv",
+    "rtl/slice/slice_input_queue.sv",
+    "rtl/slice/slice_scheduler.sv",
+    "rtl/slice/color_remap.sv",
+    "rtl/slice/tag_pipeline.sv",
+    "rtl/slice/set_lock_table.sv",
+    "rtl/slice/map_data.sv",
+    "rtl/slice/slice_response_queue.sv",
+    "rtl/slice/fill_flush_buffer.sv",
+    "rtl/slice/migration_engine.sv",
+    "rtl/slice/ormara_slice.sv",
+    "rtl/top/skid_buffer.sv",
+    "rtl/top/round_robin_arbiter.sv",
+    "rtl/top/merge_chain.sv",
+    "rtl/top/request_steer.sv",
+    "rtl/top/response_collect.sv",
+    "rtl/top/axi_manager.sv",
+    "rtl/top/migration_sequencer.sv",
+    "rtl/top/ring_node.sv",
+    "rtl/top/config_regs.sv",
+    "rtl/top/reset_tree.sv",
+    "rtl/top/ormara_mc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ormara_mc_tb",
+    "files": [
+      "tb/ormara_ref_pkg.sv",
+      "tb/request_port.sv",
+      "tb/ring_master.sv",
+      "tb/axi_dram.sv",
+      "tb/ormara_mc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=basic",
+      "+test=latency",
+      "+test=workload",
+      "+test=hazards",
+      "+test=migration",
+      "+test=errors",
+      "+test=resets",
+      "+test=ring",
+      "+test=hotline",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ormara_ref_pkg.sv",
+  "macros": [
+    "ormara_slice",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/ormara_mc.sdc"]},
+  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

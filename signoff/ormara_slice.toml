@@ -1,0 +1,70 @@
+# ============================================================================
+# ormara_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/ormara_slice.limits.toml"
+design  = "designs/ormara_slice.json"
+
+[files]
+synth = "build/ormara_slice/synth/ormara_slice.v"
+def   = "build/ormara_slice/final/ormara_slice.def"
+gds   = "build/ormara_slice/final/ormara_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ormara_slice_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/ormara_slice_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port is a register at the spine or a side strip of the top, so one
+# share of the period serves all of them (derived in ormara_slice.sdc)
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 36.0]
+output_pct = [0.0, 36.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+lib   = "build/sram_views/fakeram_256x128.lib"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+lib   = "build/sram_views/fakeram7_64x28.lib"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["mem_bresp_id[3]"]
+reason = "eight buffer entries take IDs 0 to 7, so the top bit of the write-response ID is never read"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
