@@ -51,15 +51,6 @@ lib   = "build/sram_views/fakeram7_64x28.lib"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["mem_bresp_id[3]"]
-reason = "eight buffer entries take IDs 0 to 7, so the top bit of the write-response ID is never read"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
