@@ -56,7 +56,7 @@ set_thread_count $threads
 
 # Registers keep their RTL names and polarity so that equivalence and the
 # RTL comparison pair them one to one
-set_design_rules -same_polarity -keep_macros
+set_design_rules -same_polarity -keep_macros -needed_arms
 set_register_policy keep
 set_keep_registers
 
