@@ -72,11 +72,25 @@ module axi_manager
   input  logic [1:0]                           axi_rresp
 );
 
-  localparam int COLUMNS     = SLICES / 2;
-  localparam int READ_W      = ENTRY_ID_W + LINE_ADDR_W;
-  localparam int WRITE_W     = ENTRY_ID_W + LINE_ADDR_W + LINE_W;
-  localparam int READ_OUT_W  = 8 + SLICE_W + READ_W;
-  localparam int WRITE_OUT_W = 8 + SLICE_W + WRITE_W;
+  localparam int COLUMNS = SLICES / 2;
+  localparam int READ_W  = ENTRY_ID_W + LINE_ADDR_W;
+  localparam int WRITE_W = ENTRY_ID_W + LINE_ADDR_W + LINE_W;
+
+  // ==========================================================================
+  // Region copy
+  // ==========================================================================
+
+  // A local copy keeps the address outputs on short paths. It follows REGION
+  // one cycle later.
+  logic [7:0] region_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_copy <= '0;
+    end else begin
+      region_copy <= region;
+    end
+  end
 
   // ==========================================================================
   // Fill request chain and read address channel
@@ -84,11 +98,8 @@ module axi_manager
 
   logic [SLICES-1:0][READ_W-1:0] read_source;
   logic                          read_chain_valid;
-  logic                          read_chain_ready;
   logic [SLICE_W-1:0]            read_chain_slice;
   logic [READ_W-1:0]             read_chain_data;
-  logic                          read_out_valid;
-  logic [READ_OUT_W-1:0]         read_out_data;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -96,6 +107,7 @@ module axi_manager
     end
   end
 
+  // The last stage of the chain is the read address register
   merge_chain #(
     .WIDTH(READ_W)
   ) u_read_chain (
@@ -106,30 +118,14 @@ module axi_manager
     .source_ready(mem_rd_ready),
     .source_data (read_source),
     .chain_valid (read_chain_valid),
-    .chain_ready (read_chain_ready),
+    .chain_ready (axi_arready & port_enable),
     .chain_slice (read_chain_slice),
     .chain_data  (read_chain_data)
   );
 
-  // The region is taken at the chain end, so the address leaves from a register
-  skid_buffer #(
-    .WIDTH(READ_OUT_W)
-  ) u_read_out (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .in_valid (read_chain_valid),
-    .in_ready (read_chain_ready),
-    .in_data  ({region, read_chain_slice, read_chain_data}),
-    .out_valid(read_out_valid),
-    .out_ready(axi_arready & port_enable),
-    .out_data (read_out_data)
-  );
-
-  // Read side layout is {region, slice, entry, function, la}
-  assign axi_arvalid = read_out_valid & port_enable;
-  assign axi_arid    = read_out_data[LINE_ADDR_W +: AXI_ID_W];
-  assign axi_araddr  = {read_out_data[READ_OUT_W-1 -: 8], read_out_data[LINE_ADDR_W-1:0], 4'b0000};
+  assign axi_arvalid = read_chain_valid & port_enable;
+  assign axi_arid    = {read_chain_slice, read_chain_data[LINE_ADDR_W +: ENTRY_ID_W]};
+  assign axi_araddr  = {region_copy, read_chain_data[LINE_ADDR_W-1:0], 4'b0000};
 
   // ==========================================================================
   // Write-back chain and write address and data channels
@@ -137,12 +133,9 @@ module axi_manager
 
   logic [SLICES-1:0][WRITE_W-1:0] write_source;
   logic                           write_chain_valid;
-  logic                           write_chain_ready;
   logic [SLICE_W-1:0]             write_chain_slice;
   logic [WRITE_W-1:0]             write_chain_data;
-  logic                           write_out_valid;
-  logic                           write_out_retire;
-  logic [WRITE_OUT_W-1:0]         write_out_data;
+  logic                           write_retire;
   logic                           address_done;
   logic                           data_done;
   logic                           address_fire;
@@ -164,37 +157,23 @@ module axi_manager
     .source_ready(mem_wb_ready),
     .source_data (write_source),
     .chain_valid (write_chain_valid),
-    .chain_ready (write_chain_ready),
+    .chain_ready (write_retire),
     .chain_slice (write_chain_slice),
     .chain_data  (write_chain_data)
   );
 
-  skid_buffer #(
-    .WIDTH(WRITE_OUT_W)
-  ) u_write_out (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .in_valid (write_chain_valid),
-    .in_ready (write_chain_ready),
-    .in_data  ({region, write_chain_slice, write_chain_data}),
-    .out_valid(write_out_valid),
-    .out_ready(write_out_retire),
-    .out_data (write_out_data)
-  );
-
   // AW and W rise together and each drops at its own handshake
-  assign axi_awvalid = write_out_valid & ~address_done & port_enable;
-  assign axi_wvalid  = write_out_valid & ~data_done & port_enable;
+  assign axi_awvalid  = write_chain_valid & ~address_done & port_enable;
+  assign axi_wvalid   = write_chain_valid & ~data_done & port_enable;
   assign address_fire = axi_awvalid & axi_awready;
   assign data_fire    = axi_wvalid & axi_wready;
-  assign write_out_retire = (address_done | address_fire) & (data_done | data_fire);
+  assign write_retire = (address_done | address_fire) & (data_done | data_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_done <= 1'b0;
       data_done    <= 1'b0;
-    end else if (write_out_retire) begin
+    end else if (write_retire) begin
       address_done <= 1'b0;
       data_done    <= 1'b0;
     end else begin
@@ -203,9 +182,9 @@ module axi_manager
     end
   end
 
-  assign axi_awid   = write_out_data[LINE_W+LINE_ADDR_W +: AXI_ID_W];
-  assign axi_awaddr = {write_out_data[WRITE_OUT_W-1 -: 8], write_out_data[LINE_W +: LINE_ADDR_W], 4'b0000};
-  assign axi_wdata  = write_out_data[LINE_W-1:0];
+  assign axi_awid   = {write_chain_slice, write_chain_data[LINE_W+LINE_ADDR_W +: ENTRY_ID_W]};
+  assign axi_awaddr = {region_copy, write_chain_data[LINE_W +: LINE_ADDR_W], 4'b0000};
+  assign axi_wdata  = write_chain_data[LINE_W-1:0];
 
   // ==========================================================================
   // Read data broadcast

@@ -67,32 +67,47 @@ module merge_chain
 
   // Every stage arbitrates by slice number, with the item from the west
   // standing for its own slice, so each slice gets an equal share at the end.
-  logic [COLUMNS-1:0]                stage_valid;
-  logic [COLUMNS-1:0][SLICE_W-1:0]   stage_slice;
-  logic [COLUMNS-1:0][WIDTH-1:0]     stage_data;
-  logic [COLUMNS-1:0]                stage_load;
-  logic [COLUMNS-1:0]                stage_take;
-  logic [COLUMNS-1:0]                upstream_grant;
+  // A stage holds two items and takes a new one only while its ready
+  // register is high, so no decision waits on the stage to the east.
+  localparam int ITEM_W = SLICE_W + WIDTH;
+
+  logic [COLUMNS-1:0]              stage_valid;
+  logic [COLUMNS-1:0]              stage_ready;
+  logic [COLUMNS-1:0]              stage_pop;
+  logic [COLUMNS-1:0][ITEM_W-1:0]  stage_item;
+  logic [COLUMNS-1:0]              upstream_grant;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_stage
     localparam int SOUTH = c;
     localparam int NORTH = c + COLUMNS;
 
-    logic [SLICES-1:0]  upstream_request;
-    logic [SLICES-1:0]  request;
-    logic [SLICES-1:0]  grant;
-    logic               any_request;
-    logic [SLICE_W-1:0] next_slice;
-    logic [WIDTH-1:0]   next_data;
-    logic               stage_clk;
+    logic [SLICES-1:0] upstream_request;
+    logic [SLICES-1:0] request;
+    logic [SLICES-1:0] grant;
+    logic [ITEM_W-1:0] upstream_item;
+    logic [ITEM_W-1:0] south_item;
+    logic [ITEM_W-1:0] north_item;
+    logic [ITEM_W-1:0] incoming_item;
+    logic [ITEM_W-1:0] main_next;
+    logic [ITEM_W-1:0] main_item;
+    logic [ITEM_W-1:0] skid_item;
+    logic              skid_valid;
+    logic              accept;
+    logic              main_load;
+    logic              main_enable;
+    logic              skid_enable;
+    logic              main_clk;
+    logic              skid_clk;
 
     if (c == 0) begin : gen_first
       assign upstream_request = '0;
+      assign upstream_item    = '0;
     end else begin : gen_next
       always_comb begin
         upstream_request = '0;
-        upstream_request[stage_slice[c-1]] = stage_valid[c-1];
+        upstream_request[stage_item[c-1][ITEM_W-1 -: SLICE_W]] = stage_valid[c-1];
       end
+      assign upstream_item = stage_item[c-1];
     end
 
     always_comb begin
@@ -101,78 +116,92 @@ module merge_chain
       request[NORTH] = hold_valid[NORTH];
     end
 
-    assign any_request       = |request;
-    assign upstream_grant[c] = |(grant & upstream_request);
-    assign stage_load[c]     = ~stage_valid[c] | stage_take[c];
-
     round_robin_arbiter #(
       .WIDTH(SLICES)
     ) u_arbiter (
       .clk    (clk),
       .rst_n  (rst_n),
       .request(request),
-      .advance(stage_load[c]),
+      .advance(stage_ready[c]),
       .grant  (grant)
     );
 
-    assign hold_pop[SOUTH] = grant[SOUTH] & stage_load[c];
-    assign hold_pop[NORTH] = grant[NORTH] & stage_load[c];
+    assign upstream_grant[c] = |(grant & upstream_request);
+    assign hold_pop[SOUTH]   = grant[SOUTH] & stage_ready[c];
+    assign hold_pop[NORTH]   = grant[NORTH] & stage_ready[c];
 
-    if (c == 0) begin : gen_first_select
-      assign next_slice = grant[NORTH] ? SLICE_W'(NORTH) : SLICE_W'(SOUTH);
-      assign next_data  = grant[NORTH] ? hold_data[NORTH] : hold_data[SOUTH];
-    end else begin : gen_next_select
-      always_comb begin
-        if (upstream_grant[c]) begin
-          next_slice = stage_slice[c-1];
-          next_data  = stage_data[c-1];
-        end else if (grant[NORTH]) begin
-          next_slice = SLICE_W'(NORTH);
-          next_data  = hold_data[NORTH];
-        end else begin
-          next_slice = SLICE_W'(SOUTH);
-          next_data  = hold_data[SOUTH];
-        end
-      end
+    if (c == COLUMNS - 1) begin : gen_last
+      assign stage_pop[c] = chain_ready;
+    end else begin : gen_inner
+      assign stage_pop[c] = upstream_grant[c+1] & stage_ready[c+1];
     end
+
+    // Handshakes
+    assign accept      = (|request) & stage_ready[c];
+    assign main_load   = ~stage_valid[c] | stage_pop[c];
+    assign main_enable = main_load & (skid_valid | accept);
+    assign skid_enable = accept & ~main_load;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_valid[c] <= 1'b0;
-      end else if (stage_load[c]) begin
-        stage_valid[c] <= any_request;
+        skid_valid     <= 1'b0;
+        stage_ready[c] <= 1'b1;
+      end else begin
+        if (main_load) begin
+          stage_valid[c] <= skid_valid | accept;
+        end
+        if (skid_valid) begin
+          skid_valid     <= ~main_load;
+          stage_ready[c] <= main_load;
+        end else begin
+          skid_valid     <= skid_enable;
+          stage_ready[c] <= ~skid_enable;
+        end
       end
     end
 
-    clock_gate u_stage_gate (
+    // One level of one-hot selects for both entries keeps the wide data
+    // path short
+    assign south_item = {SLICE_W'(SOUTH), hold_data[SOUTH]};
+    assign north_item = {SLICE_W'(NORTH), hold_data[NORTH]};
+
+    assign incoming_item = ({ITEM_W{upstream_grant[c]}} & upstream_item)
+                         | ({ITEM_W{grant[SOUTH]}} & south_item)
+                         | ({ITEM_W{grant[NORTH]}} & north_item);
+
+    assign main_next = ({ITEM_W{skid_valid}} & skid_item)
+                     | ({ITEM_W{~skid_valid & upstream_grant[c]}} & upstream_item)
+                     | ({ITEM_W{~skid_valid & grant[SOUTH]}} & south_item)
+                     | ({ITEM_W{~skid_valid & grant[NORTH]}} & north_item);
+
+    clock_gate u_main_gate (
       .clk        (clk),
-      .enable     (stage_load[c] & any_request),
+      .enable     (main_enable),
       .test_enable(scan_en),
-      .gated_clk  (stage_clk)
+      .gated_clk  (main_clk)
     );
 
-    always_ff @(posedge stage_clk) begin
-      stage_slice[c] <= next_slice;
-      stage_data[c]  <= next_data;
+    clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (skid_enable),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_item <= main_next;
     end
-  end
 
-  // ==========================================================================
-  // Take signals, east to west
-  // ==========================================================================
+    assign stage_item[c] = main_item;
 
-  // A stage empties when the next stage takes its item. This chain of takes
-  // runs through one gate pair a column.
-  for (genvar c = 0; c < COLUMNS; c++) begin : gen_take
-    if (c == COLUMNS - 1) begin : gen_last
-      assign stage_take[c] = chain_ready;
-    end else begin : gen_inner
-      assign stage_take[c] = upstream_grant[c+1] & stage_load[c+1];
+    always_ff @(posedge skid_clk) begin
+      skid_item <= incoming_item;
     end
   end
 
   assign chain_valid = stage_valid[COLUMNS-1];
-  assign chain_slice = stage_slice[COLUMNS-1];
-  assign chain_data  = stage_data[COLUMNS-1];
+  assign chain_slice = stage_item[COLUMNS-1][ITEM_W-1 -: SLICE_W];
+  assign chain_data  = stage_item[COLUMNS-1][WIDTH-1:0];
 
 endmodule

@@ -84,7 +84,6 @@ module migration_sequencer
   logic              conflict;
   logic              bounds_bad;
   logic              previous_conflict;
-  logic [SLICES-1:0] ct_pending;
 
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && command_start) begin
@@ -136,18 +135,24 @@ module migration_sequencer
     assign range_table[f] = stored;
   end
 
-  // One read port, shared by the checks and the ring's RANGE reads
-  always_comb begin
-    case (state)
-      STATE_VALIDATE: table_index = function_id;
-      STATE_CHECK:    table_index = scan_index[FUNC_W-1:0];
-      default:        table_index = read_function;
-    endcase
+  // One read port, shared by the checks and the ring's RANGE reads. The
+  // index is a register, so the table mux starts each cycle from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_index <= '0;
+    end else begin
+      case (state)
+        STATE_IDLE:     table_index <= command_start ? command_function : read_function;
+        STATE_VALIDATE: table_index <= '0;
+        STATE_CHECK:    table_index <= scan_index[FUNC_W-1:0] + 1'b1;
+        default:        table_index <= read_function;
+      endcase
+    end
   end
 
   assign table_read     = range_table[table_index];
   assign read_range     = table_read;
-  assign read_port_busy = state == STATE_VALIDATE || state == STATE_CHECK;
+  assign read_port_busy = state == STATE_VALIDATE || state == STATE_CHECK || state == STATE_DECIDE;
 
   // ==========================================================================
   // Previous range of the function in flight
@@ -170,7 +175,7 @@ module migration_sequencer
     end else if (state == STATE_ACCEPT) begin
       previous_range    <= own_range;
       previous_function <= function_id;
-    end else if (state == STATE_CLEAR_WRITE && ct_pending == '0) begin
+    end else if (state == STATE_CLEAR_WRITE && cfg_ct_valid == '0) begin
       previous_range.valid <= 1'b0;
     end
   end
@@ -206,10 +211,34 @@ module migration_sequencer
 
   logic [SLICES-1:0] done_seen;
   logic [SLICES-1:0] done_next;
+  logic [SLICES-1:0] done_pulse;
+  logic [SLICES-1:0] error_pulse;
   logic              migration_error;
 
-  assign ct_pending = cfg_ct_valid & ~cfg_ct_ready;
-  assign done_next  = done_seen | cfg_mig_done;
+  // The slices' done and error pulses cross the die, so they are registered
+  // before any decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_pulse  <= '0;
+      error_pulse <= '0;
+    end else begin
+      done_pulse  <= cfg_mig_done;
+      error_pulse <= cfg_mig_done & cfg_mig_error;
+    end
+  end
+
+  assign done_next = done_seen | done_pulse;
+
+  // Each valid drops on its own ready, and the state moves on a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ct_valid <= '0;
+    end else if (state == STATE_ACCEPT || state == STATE_CLEAR) begin
+      cfg_ct_valid <= '1;
+    end else begin
+      cfg_ct_valid <= cfg_ct_valid & ~cfg_ct_ready;
+    end
+  end
 
   assign cfg_ct_function  = function_id;
   assign cfg_mig_function = function_id;
@@ -234,7 +263,6 @@ module migration_sequencer
       command_refused <= 1'b0;
       resize_busy     <= 1'b0;
       resize_error    <= 1'b0;
-      cfg_ct_valid    <= '0;
       cfg_mig_start   <= 1'b0;
       done_seen       <= '0;
       migration_error <= 1'b0;
@@ -280,13 +308,11 @@ module migration_sequencer
           command_done <= 1'b1;
           resize_busy  <= 1'b1;
           resize_error <= 1'b0;
-          cfg_ct_valid <= '1;
           state        <= STATE_WRITE;
         end
 
         STATE_WRITE: begin
-          cfg_ct_valid <= ct_pending;
-          if (ct_pending == '0) begin
+          if (cfg_ct_valid == '0) begin
             cfg_mig_start   <= 1'b1;
             done_seen       <= '0;
             migration_error <= 1'b0;
@@ -296,20 +322,18 @@ module migration_sequencer
 
         STATE_MIGRATE: begin
           done_seen       <= done_next;
-          migration_error <= migration_error | |(cfg_mig_done & cfg_mig_error);
+          migration_error <= migration_error | |error_pulse;
           if (done_next == '1) begin
             state <= STATE_CLEAR;
           end
         end
 
         STATE_CLEAR: begin
-          cfg_ct_valid <= '1;
-          state        <= STATE_CLEAR_WRITE;
+          state <= STATE_CLEAR_WRITE;
         end
 
         STATE_CLEAR_WRITE: begin
-          cfg_ct_valid <= ct_pending;
-          if (ct_pending == '0) begin
+          if (cfg_ct_valid == '0) begin
             resize_busy  <= 1'b0;
             resize_error <= new_release & migration_error;
             state        <= STATE_IDLE;

@@ -26,38 +26,41 @@ module request_steer
   // Port skid buffer
   // ==========================================================================
 
-  logic             port_ready;
-  logic             head_valid;
-  logic             head_ready;
-  logic [REQ_W-1:0] head_data;
+  logic               port_ready;
+  logic               head_valid;
+  logic               head_ready;
+  logic [REQ_W-1:0]   head_data;
+  logic [SLICE_W-1:0] head_slice;
+  logic [SLICE_W-1:0] port_slice;
+
+  // The slice is hashed on the way in, so the credit check starts from a register
+  assign port_slice = slice_hash(req_data[63:34]);
 
   // The port ready is a register output, gated only by reset and clear-done
   assign req_ready = port_ready & port_enable;
 
   skid_buffer #(
-    .WIDTH(REQ_W)
+    .WIDTH(SLICE_W + REQ_W)
   ) u_port (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .in_valid (req_valid & port_enable),
     .in_ready (port_ready),
-    .in_data  (req_data),
+    .in_data  ({port_slice, req_data}),
     .out_valid(head_valid),
     .out_ready(head_ready),
-    .out_data (head_data)
+    .out_data ({head_slice, head_data})
   );
 
   // ==========================================================================
   // Slice select and credit check
   // ==========================================================================
 
-  logic [SLICE_W-1:0] head_slice;
   logic [SLICES-1:0]  has_credit;
   logic [SLICES-1:0]  slice_take;
   logic               head_pop;
 
-  assign head_slice = slice_hash(head_data[63:34]);
   assign head_ready = has_credit[head_slice];
   assign head_pop   = head_valid & head_ready;
 
@@ -71,11 +74,13 @@ module request_steer
   // ==========================================================================
 
   logic [SLICES-1:0][3:0] credit_count;
-  logic [SLICES-1:0][3:0] credit_next;
+  logic [SLICES-1:0][3:0] credit_after_take;
 
+  // A returned credit arrives late from the slice, so it only picks between
+  // two results that are ready before it. A return always leaves a credit.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_next[s] = credit_count[s] + 4'(slice_req_credit[s]) - 4'(slice_take[s]);
+      credit_after_take[s] = credit_count[s] - 4'(slice_take[s]);
     end
   end
 
@@ -87,8 +92,8 @@ module request_steer
       has_credit <= '1;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        credit_count[s] <= credit_next[s];
-        has_credit[s]   <= credit_next[s] != 4'd0;
+        credit_count[s] <= slice_req_credit[s] ? credit_after_take[s] + 4'd1 : credit_after_take[s];
+        has_credit[s]   <= slice_req_credit[s] | (credit_after_take[s] != 4'd0);
       end
     end
   end

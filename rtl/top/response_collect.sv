@@ -35,6 +35,11 @@ module response_collect
     logic [POINTER_W-1:0]                        write_pointer;
     logic [POINTER_W-1:0]                        read_pointer;
     logic [POINTER_W:0]                          count;
+    logic [POINTER_W:0]                          count_after_pop;
+
+    // The slice's valid arrives late, so it only picks between results that
+    // are ready before it
+    assign count_after_pop = count - (POINTER_W+1)'(slice_pop[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -49,8 +54,8 @@ module response_collect
         if (slice_pop[s]) begin
           read_pointer <= read_pointer + 1'b1;
         end
-        count        <= count + (POINTER_W+1)'(slice_resp_valid[s]) - (POINTER_W+1)'(slice_pop[s]);
-        not_empty[s] <= (count + (POINTER_W+1)'(slice_resp_valid[s]) - (POINTER_W+1)'(slice_pop[s])) != '0;
+        count        <= slice_resp_valid[s] ? count_after_pop + 1'b1 : count_after_pop;
+        not_empty[s] <= slice_resp_valid[s] | (count_after_pop != '0);
       end
     end
 

@@ -21,6 +21,7 @@ module skid_buffer #(
   logic [WIDTH-1:0] main_data;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic             ready;
   logic             accept;
   logic             main_load;
   logic             main_enable;
@@ -29,7 +30,7 @@ module skid_buffer #(
   logic             skid_clk;
 
   // Handshakes
-  assign in_ready    = ~skid_valid;
+  assign in_ready    = ready;
   assign accept      = in_valid & in_ready;
   assign main_load   = ~main_valid | out_ready;
   assign main_enable = main_load & (skid_valid | accept);
@@ -38,19 +39,23 @@ module skid_buffer #(
   assign out_valid = main_valid;
   assign out_data  = main_data;
 
-  // Occupancy
+  // Occupancy. The ready has a register of its own, apart from the wide
+  // fanout of the skid valid, because it leaves the block or crosses a column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      ready      <= 1'b1;
     end else begin
       if (main_load) begin
         main_valid <= skid_valid | accept;
       end
       if (skid_valid) begin
         skid_valid <= ~main_load;
+        ready      <= main_load;
       end else begin
         skid_valid <= skid_enable;
+        ready      <= ~skid_enable;
       end
     end
   end
