@@ -115,6 +115,11 @@ set_input_delay  {*}$ring_reference -min 0 $ring_scan_in
 set_output_delay {*}$ring_reference -max [expr {$scan_share * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_reference -min 0 $ring_scan_out
 
+# Test pins take the scan pins' budget wherever no mode holds them
+set test_pins [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] $test_pins
+set_input_delay  {*}$core_reference -min 0 $test_pins
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
