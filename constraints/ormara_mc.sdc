@@ -42,8 +42,14 @@ set_timing_derate -late  1.05
 
 # Both test pins are low in func and high in scan_shift, so each mode
 # times its own paths through the clock gates, reset bypass and SRAM enables
+set test_pins [get_ports {scan_en test_mode}]
 if {[info exists test_value]} {
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+  set_case_analysis $test_value $test_pins
+} else {
+  # Free test pins are static while a mode lasts and reach outputs of both
+  # clock domains, so they are bounded to one ring period with no hold check
+  set_max_delay 5000 -ignore_clock_latency -from $test_pins
+  set_false_path -hold -from $test_pins
 }
 
 # ----------------------------------------------------------------------------
@@ -114,11 +120,6 @@ set_input_delay  {*}$ring_reference -max [expr {$scan_share * $ring_period}] $ri
 set_input_delay  {*}$ring_reference -min 0 $ring_scan_in
 set_output_delay {*}$ring_reference -max [expr {$scan_share * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_reference -min 0 $ring_scan_out
-
-# Test pins take the scan pins' budget wherever no mode holds them
-set test_pins [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] $test_pins
-set_input_delay  {*}$core_reference -min 0 $test_pins
 
 # ----------------------------------------------------------------------------
 # Resets
