@@ -12,6 +12,7 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic func_mode;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -23,7 +24,20 @@ module reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // Test mode takes the reset straight from the pin. The bypass is a kit
+  // AND-OR cell because a synthesized mux kept a consensus term that joined
+  // the raw pin to the synchronized reset in functional mode.
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A(test_mode),
+    .Y(func_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(func_mode),
+    .B2(second_stage),
+    .Y (rst_out_n)
+  );
 
 endmodule
