@@ -249,8 +249,8 @@ module axi_manager
   // Write-back error chain and capture
   // ==========================================================================
 
-  // Errors are rare and only the first one is kept, so two that meet in one
-  // column stage keep the one from the west and drop the other.
+  // Errors are rare and only the first is kept. Where two meet in one column
+  // stage, the one from the west wins and the other is dropped.
   logic [COLUMNS-1:0]                  error_valid;
   logic [COLUMNS-1:0][LINE_ADDR_W-1:0] error_line;
 

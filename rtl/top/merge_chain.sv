@@ -28,7 +28,7 @@ module merge_chain
   // Holding registers at the slice pins
   // ==========================================================================
 
-  // The ready to a slice is a register output, so a slice transfers at most
+  // A slice sees its ready straight from a register and transfers at most
   // every second cycle. Eight slices still more than fill one AXI channel.
   logic [SLICES-1:0]            hold_valid;
   logic [SLICES-1:0][WIDTH-1:0] hold_data;
@@ -65,10 +65,10 @@ module merge_chain
   // Column stages, west to east
   // ==========================================================================
 
-  // Every stage arbitrates by slice number, with the item from the west
-  // standing for its own slice, so each slice gets an equal share at the end.
+  // Each stage arbitrates by slice number, and the item from the west counts
+  // as its own slice. Every slice then gets an equal share at the chain end.
   // A stage holds two items and takes a new one only while its ready
-  // register is high, so no decision waits on the stage to the east.
+  // register is high, which keeps the next stage's decision off this path.
   localparam int ITEM_W = SLICE_W + WIDTH;
 
   logic [COLUMNS-1:0]              stage_valid;
@@ -161,7 +161,7 @@ module merge_chain
       end
     end
 
-    // One level of one-hot selects for both entries keeps the wide data
+    // One level of one-hot selects feeds both entries to keep the wide data
     // path short
     assign south_item = {SLICE_W'(SOUTH), hold_data[SOUTH]};
     assign north_item = {SLICE_W'(NORTH), hold_data[NORTH]};

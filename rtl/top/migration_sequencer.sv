@@ -135,8 +135,8 @@ module migration_sequencer
     assign range_table[f] = stored;
   end
 
-  // One read port, shared by the checks and the ring's RANGE reads. The
-  // index is a register, so the table mux starts each cycle from a flop.
+  // One read port serves the checks and the ring's RANGE reads. The index is
+  // registered to keep the state decode off the table mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_index <= '0;
@@ -215,8 +215,7 @@ module migration_sequencer
   logic [SLICES-1:0] error_pulse;
   logic              migration_error;
 
-  // The slices' done and error pulses cross the die, so they are registered
-  // before any decision
+  // Done and error pulses cross the die and are registered on arrival
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_pulse  <= '0;

@@ -132,8 +132,8 @@ module ormara_mc
     .clear_done  (clear_done)
   );
 
-  // The synchronizer output falls with the reset pin, so the ports close at
-  // once and stay closed until every slice has cleared
+  // The synchronizer output falls with the reset pin. The ports close at
+  // once and stay closed until every slice has cleared.
   assign port_enable = core_reset_n & clear_done;
 
   // ==========================================================================

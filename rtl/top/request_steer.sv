@@ -33,7 +33,7 @@ module request_steer
   logic [SLICE_W-1:0] head_slice;
   logic [SLICE_W-1:0] port_slice;
 
-  // The slice is hashed on the way in, so the credit check starts from a register
+  // Hash on the way in to start the credit check from a register
   assign port_slice = slice_hash(req_data[63:34]);
 
   // The port ready is a register output, gated only by reset and clear-done
@@ -76,8 +76,8 @@ module request_steer
   logic [SLICES-1:0][3:0] credit_count;
   logic [SLICES-1:0][3:0] credit_after_take;
 
-  // A returned credit arrives late from the slice, so it only picks between
-  // two results that are ready before it. A return always leaves a credit.
+  // A returned credit arrives late from the slice and only picks between two
+  // results computed ahead of it. A return always leaves a credit.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       credit_after_take[s] = credit_count[s] - 4'(slice_take[s]);

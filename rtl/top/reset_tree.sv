@@ -44,8 +44,8 @@ module reset_tree
   // Two-stage tree
   // ==========================================================================
 
-  // Every leaf is two registers from the synchronizer, so the slices and the
-  // top's own units all leave reset on the same edge
+  // Every leaf is two registers from the synchronizer. The slices and the
+  // top's own units then leave reset on the same edge.
   logic tree_root;
 
   always_ff @(posedge core_clk) begin

@@ -37,8 +37,8 @@ module response_collect
     logic [POINTER_W:0]                          count;
     logic [POINTER_W:0]                          count_after_pop;
 
-    // The slice's valid arrives late, so it only picks between results that
-    // are ready before it
+    // The slice's valid arrives late and only picks between results computed
+    // ahead of it
     assign count_after_pop = count - (POINTER_W+1)'(slice_pop[s]);
 
     always_ff @(posedge clk) begin

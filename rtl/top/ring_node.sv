@@ -35,8 +35,8 @@ module ring_node
   // Synchronizers from the core domain
   // ==========================================================================
 
-  // Both run through a ring reset, so they show the core's state as soon as
-  // the reset ends
+  // Both keep running through a ring reset and show the core's state as soon
+  // as it ends
   logic acknowledge_seen;
   logic clear_seen;
 
@@ -77,8 +77,8 @@ module ring_node
   // Access registers
   // ==========================================================================
 
-  // Address and data have no reset, so a ring reset never changes them under
-  // a core access that is reading them
+  // Address and data have no reset. A ring reset must not change them under
+  // a core access that is reading them.
   logic [13:0] access_address;
   logic [1:0]  response_cmd;
   logic [31:0] response_data;
@@ -93,8 +93,8 @@ module ring_node
 
   assign core_address = access_address[7:0];
 
-  // An access starts only once the acknowledge of the one before has fallen,
-  // so a stale acknowledge is never taken for its answer
+  // An access starts only after the previous acknowledge has fallen. A stale
+  // acknowledge is then not taken for its answer.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       core_request     <= 1'b0;
@@ -171,7 +171,7 @@ module ring_node
     end
   end
 
-  // The synchronized ring reset asserts at once, so no flit leaves during reset
+  // The synchronized ring reset asserts at once and blanks the output
   assign ring_out_valid = out_valid & rst_n;
 
 endmodule

@@ -39,8 +39,9 @@ module skid_buffer #(
   assign out_valid = main_valid;
   assign out_data  = main_data;
 
-  // Occupancy. The ready has a register of its own, apart from the wide
-  // fanout of the skid valid, because it leaves the block or crosses a column.
+  // Occupancy
+  // The ready has its own register, away from the wide fanout of the skid
+  // valid, because it leaves the block or crosses a column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
