@@ -85,8 +85,14 @@ module migration_sequencer
   logic              bounds_bad;
   logic              previous_conflict;
 
+  // Reset keeps the slices' configuration inputs known
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && command_start) begin
+    if (!rst_n) begin
+      function_id <= '0;
+      new_base    <= '0;
+      new_size    <= '0;
+      new_release <= 1'b0;
+    end else if (state == STATE_IDLE && command_start) begin
       function_id <= command_function;
       new_base    <= command_base;
       new_size    <= command_size;
@@ -184,13 +190,16 @@ module migration_sequencer
   // Range checks
   // ==========================================================================
 
-  // The scan reads one row a cycle and compares it in the next
-
   assign bounds_bad        = new_size > 4'd8 || new_end > (SET_W+1)'(SETS);
   assign previous_conflict = previous_function != function_id && overlaps(previous_range, new_base, new_end);
 
+  // The scan reads one row a cycle and compares it in the next
   always_ff @(posedge clk) begin
-    if (state == STATE_VALIDATE) begin
+    if (!rst_n) begin
+      scan_index     <= '0;
+      scan_row_valid <= 1'b0;
+      conflict       <= 1'b0;
+    end else if (state == STATE_VALIDATE) begin
       scan_index     <= '0;
       scan_row_valid <= 1'b0;
       conflict       <= previous_conflict;
@@ -243,7 +252,9 @@ module migration_sequencer
   assign cfg_mig_function = function_id;
 
   always_ff @(posedge clk) begin
-    if (state == STATE_ACCEPT) begin
+    if (!rst_n) begin
+      cfg_ct_data <= '0;
+    end else if (state == STATE_ACCEPT) begin
       cfg_ct_data <= {own_range.valid, own_range.base, own_range.size,
                       new_range.valid, new_range.base, new_range.size};
     end else if (state == STATE_CLEAR) begin
