@@ -314,7 +314,9 @@ module axi_manager
   end
 
   always_ff @(posedge clk) begin
-    if (error_capture) begin
+    if (!rst_n) begin
+      wberr_line <= '0;
+    end else if (error_capture) begin
       wberr_line <= error_line[COLUMNS-1];
     end
   end
