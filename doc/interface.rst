@@ -63,8 +63,8 @@ Both resets can be asserted in any order and at any time, together or
 alone.
 
 Effect of core_rst_n.
-From the first instant of the assertion, req_ready, axi_awvalid,
-axi_wvalid, axi_arvalid, axi_bready and axi_rready are low.
+From the first instant of the assertion, req_ready, resp_valid,
+axi_awvalid, axi_wvalid, axi_arvalid, axi_bready and axi_rready are low.
 They stay low until every slice has cleared its tag array and color
 table after the release, which takes 260 core_clk cycles (section 2.3).
 Every cached line is lost, dirty lines included, and no write-back is
@@ -82,6 +82,9 @@ Effect of ring_rst_n alone.
 The ring node returns to idle and drives no flits.
 A ring access in progress is abandoned with no response flit, and its
 register write may or may not take effect.
+Flits on the first two ring_clk edges after ring_rst_n rises are dropped
+while the reset synchronizer releases, and the first flit served is the
+one on the third edge.
 Core state and traffic at the request, response and AXI4 ports are not
 affected.
 
@@ -530,11 +533,14 @@ the read data (the write data for a write), or cmd 3 and data 0 for an
 error.
 
 The ring master has at most one access outstanding.
-A flit addressed to the node while it is busy is answered with an error
-flit at once, and the access in progress continues.
+A flit addressed to the node while an access is in progress is answered
+with an error flit at once, and the access in progress continues.
+An access that arrives after its predecessor's response flit, while the
+handshake is still returning to idle, is held and started when the
+acknowledge falls.
 
 An access to an address with no register, a write to a read-only
-register, and any access that reaches the core domain while core reset
+register, a read of RESIZE, and any access that reaches the core domain while core reset
 is asserted or clear-done is not yet set, is answered with an error
 flit.
 
@@ -548,8 +554,11 @@ the request is high, and the core's read data and error flag are held in
 core_clk registers while the acknowledge is high.
 Each side sees the other's handshake line through a two-stage
 synchronizer.
-A ring access takes about 6 ring_clk cycles from the addressed flit to
-its response flit.
+A ring access takes about 5 ring_clk cycles from the addressed flit to
+its response flit at a core_clk of 800 MHz.
+A RESIZE write takes longer, because it is answered after the range
+check, which reads the 64 rows of the range table in about 70 core_clk
+cycles.
 
 7.3 Register map
 ----------------
@@ -576,12 +585,18 @@ Bits not listed read as zero.
 
 A RESIZE write whose check fails, or that arrives while resize_busy is
 set, is answered with an error flit.
-An accepted RESIZE write is answered as soon as it starts, and
-resize_busy stays set until it completes.
+An accepted RESIZE write is answered once its range check has passed,
+and resize_busy stays set until the resize completes.
 resize_error is set when a release met a write-back error and is
 cleared by the next accepted RESIZE write.
 WBERR_LO and WBERR_HI hold the first write-back error after wb_error was
 last cleared, and later errors are not recorded until it is cleared.
+They read zero before the first error.
+Where two slices report an error in the same cycle, the one that first
+reaches the capture register is kept and the other is not recorded.
+REGION applies to a transfer where it leaves the block, one cycle after
+the write, so a transfer in flight during a REGION write may carry
+either value.
 
 8. Test ports
 =============
@@ -659,6 +674,12 @@ All of them are synchronous to core_clk.
    wberr_addr          36     out  Its {function, la}
    ==================  =====  ===  =============================================
 
+mem_rd_ready and mem_wb_ready are driven from registers and never
+depend on the valid, so a slice transfers at most every second cycle on
+each.
+cfg_ct_valid is held until the slice's own cfg_ct_ready, and
+cfg_mig_start is one pulse to all slices, sent after all eight tables
+have taken the write.
 The top keeps 8 request credits for each slice, and each slice keeps 4
 response credits, one for each entry of its landing buffer at the top.
 Four entries cover the three-cycle credit loop, so one slice can answer

@@ -1,0 +1,25 @@
+// ============================================================================
+// kit_cells.sv
+// Simulation models of kit logic cells used in RTL
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
