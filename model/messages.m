@@ -157,8 +157,7 @@ end;
 function WayHeld(s : SetId; w : WayId) : boolean;
 begin
   for e : EntryId do
-    if (Entries[e].kind = Fill & Entries[e].phase != Installed
-        | Entries[e].kind = Move & Entries[e].phase = Installed)
+    if Entries[e].kind = Fill & Entries[e].phase != Installed
        & Entries[e].set = s & Entries[e].way = w then
       return true;
     end;
@@ -598,7 +597,7 @@ ruleset e : EntryId do
     elsif Entries[e].kind = Move & Entries[e].victimPending then
       Entries[e].victimPending := false;
       undefine Entries[e].victimLine;
-      if Entries[e].phase = Ready then
+      if Entries[e].phase = Installed then
         ClearEntry(e);
       end;
     else
@@ -806,6 +805,7 @@ begin
       Entries[e].way := w;
       Entries[e].data := Lines[s][w];
       Entries[e].dirty := Tags[s][w].dirty;
+      DropWay(s, w);
       if RULE_MOVE_RESERVE then
         Entries[spare].kind := Reserved;
         Entries[e].spare := spare;
@@ -869,30 +869,15 @@ ruleset e : EntryId; victim : WayId do
       else
         Lines[s][choice] := Entries[e].data;
       end;
-      Entries[e].phase := Installed;
-      Entries[e].set := s;
-      Entries[e].way := choice;
-    end;
-  end;
-end;
-
-ruleset e : EntryId do
-  rule "move invalidates the old copy"
-    Entries[e].kind = Move & Entries[e].phase = Installed
-  ==>
-  var w : 0..WAY_COUNT;
-  begin
-    w := FindWay(PreviousSet, Entries[e].line);
-    assert w != WAY_COUNT "old copy of a moved line is gone";
-    DropWay(PreviousSet, w);
-    if Entries[e].victimPending then
-      Entries[e].phase := Ready;
-      undefine Entries[e].dirty;
-      undefine Entries[e].data;
-      undefine Entries[e].set;
-      undefine Entries[e].way;
-    else
-      ClearEntry(e);
+      if Entries[e].victimPending then
+        Entries[e].phase := Installed;
+        undefine Entries[e].data;
+        undefine Entries[e].dirty;
+        undefine Entries[e].set;
+        undefine Entries[e].way;
+      else
+        ClearEntry(e);
+      end;
     end;
   end;
 end;
@@ -946,12 +931,8 @@ invariant "one place holds the current copy of a line"
   forall l : LineId do
     forall s1 : SetId do forall w1 : WayId do
     forall s2 : SetId do forall w2 : WayId do
-      (Tags[s1][w1].valid & Tags[s2][w2].valid & Tags[s1][w1].line = l
-       & Tags[s2][w2].line = l & (s1 != s2 | w1 != w2))
-      ->
-      exists e : EntryId do
-        Entries[e].kind = Move & Entries[e].line = l
-      endexists
+      !(Tags[s1][w1].valid & Tags[s2][w2].valid & Tags[s1][w1].line = l
+        & Tags[s2][w2].line = l & (s1 != s2 | w1 != w2))
     endforall endforall endforall endforall
   endforall;
 
@@ -978,6 +959,8 @@ invariant "a line that is not cached is current in memory or in flight"
     (Dram[l]
      | exists e : EntryId do
          WritePort[e].request & WritePort[e].line = l & WritePort[e].data
+         | Entries[e].kind = Move & Entries[e].phase = Held
+           & Entries[e].line = l & Entries[e].data
        endexists)
   endforall;
 
