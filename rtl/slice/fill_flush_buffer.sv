@@ -12,6 +12,7 @@ module fill_flush_buffer
   input  logic                      scan_en,
 
   // Compare-stage checks
+  input  logic                      check_valid,
   input  logic [FUNC_W-1:0]         check_function,
   input  logic [LA_W-1:0]           check_la,
   input  logic [SET_W-1:0]          check_set,
@@ -54,71 +55,86 @@ module fill_flush_buffer
   input  logic [ENTRY_INDEX_W-1:0]  line_index,
   output logic [LINE_W-1:0]         line_data,
 
-  // Memory side
+  // Memory requests
   output logic                      mem_rd_valid,
   input  logic                      mem_rd_ready,
   output logic [ENTRY_ID_W-1:0]     mem_rd_id,
   output logic [LINE_ADDR_W-1:0]    mem_rd_addr,
-  input  logic                      mem_fill_valid,
-  input  logic [ENTRY_ID_W-1:0]     mem_fill_id,
-  input  logic                      mem_fill_error,
-  input  logic [LINE_W-1:0]         mem_fill_data,
   output logic                      mem_wb_valid,
   input  logic                      mem_wb_ready,
   output logic [ENTRY_ID_W-1:0]     mem_wb_id,
   output logic [LINE_ADDR_W-1:0]    mem_wb_addr,
   output logic [LINE_W-1:0]         mem_wb_data,
-  input  logic                      mem_bresp_valid,
-  input  logic [ENTRY_ID_W-1:0]     mem_bresp_id,
-  input  logic                      mem_bresp_error,
+
+  // Fill data and write responses, registered at the slice pins
+  input  logic                      fill_valid,
+  input  logic [ENTRY_ID_W-1:0]     fill_id,
+  input  logic                      fill_error,
+  input  logic [LINE_W-1:0]         fill_data,
+  input  logic                      bresp_valid,
+  input  logic [ENTRY_ID_W-1:0]     bresp_id,
+  input  logic                      bresp_error,
 
   output logic                      wberr_valid,
   output logic [LINE_ADDR_W-1:0]    wberr_addr,
   output logic                      release_error
 );
 
+  // The arrays cover every value of an entry index. Slots past the depth
+  // read as free and zero, so no index can fall off the end at any depth.
   localparam int DEPTH = BUFFER_DEPTH;
+  localparam int SLOTS = 2 ** ENTRY_INDEX_W;
 
-  entry_state_t           state        [DEPTH];
-  logic                   in_flight    [DEPTH];
-  logic                   waiting      [DEPTH];
-  logic                   requested    [DEPTH];
-  logic                   from_release [DEPTH];
-  logic                   engine       [DEPTH];
-  logic [FUNC_W-1:0]      functions    [DEPTH];
-  logic [LA_W-1:0]        addresses    [DEPTH];
-  logic [SET_W-1:0]       sets         [DEPTH];
-  logic [WAY_W-1:0]       ways         [DEPTH];
-  logic [1:0]             ops          [DEPTH];
-  logic [TAG_W-1:0]       tags         [DEPTH];
-  logic [ENTRY_W-1:0]     values       [DEPTH];
-  logic [1:0]             words        [DEPTH];
-  logic [1:0]             outcomes     [DEPTH];
-  logic                   dirty        [DEPTH];
-  logic [LINE_W-1:0]      lines        [DEPTH];
+  entry_state_t           state        [SLOTS];
+  logic                   in_flight    [SLOTS];
+  logic                   waiting      [SLOTS];
+  logic                   engine       [SLOTS];
+  logic                   requested    [SLOTS];
+  logic                   from_release [SLOTS];
+  logic [FUNC_W-1:0]      functions    [SLOTS];
+  logic [LA_W-1:0]        addresses    [SLOTS];
+  logic [SET_W-1:0]       sets         [SLOTS];
+  logic [WAY_W-1:0]       ways         [SLOTS];
+  logic [1:0]             ops          [SLOTS];
+  logic [TAG_W-1:0]       tags         [SLOTS];
+  logic [ENTRY_W-1:0]     values       [SLOTS];
+  logic [1:0]             words        [SLOTS];
+  logic [1:0]             outcomes     [SLOTS];
+  logic                   dirty        [SLOTS];
+  logic [LINE_W-1:0]      lines        [SLOTS];
 
   // ==========================================================================
   // Entry classes
   // ==========================================================================
 
+  logic                     rd_sent;
+  logic [ENTRY_INDEX_W-1:0] rd_entry;
+  logic                     wb_sent;
+  logic [ENTRY_INDEX_W-1:0] wb_entry;
+
   logic [15:0] live;
   logic [15:0] holds;
   logic [15:0] free;
+  logic [15:0] reserved;
   logic [15:0] wants_install;
   logic [15:0] answers;
   logic [15:0] fill_send;
   logic [15:0] wb_send;
 
+  // An entry moved to a request register last cycle still reads as waiting
+  // to send until its state follows, so it is masked here
   always_comb begin
     live          = '0;
     holds         = '0;
     free          = '0;
+    reserved      = '0;
     wants_install = '0;
     answers       = '0;
     fill_send     = '0;
     wb_send       = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       free[entry]      = state[entry] == ENTRY_FREE;
+      reserved[entry]  = state[entry] == ENTRY_RESERVED;
       live[entry]      = (state[entry] != ENTRY_FREE) & (state[entry] != ENTRY_RESERVED) &
                          (state[entry] != ENTRY_WRITING);
       holds[entry]     = (state[entry] inside {ENTRY_FILL_SEND, ENTRY_FILL_WAIT,
@@ -131,8 +147,10 @@ module fill_flush_buffer
       wants_install[entry] = ~in_flight[entry] &
                              ((answers[entry] & response_room) |
                               (state[entry] == ENTRY_MOVE_READY));
-      fill_send[entry] = state[entry] == ENTRY_FILL_SEND;
-      wb_send[entry]   = state[entry] == ENTRY_WB_SEND;
+      fill_send[entry] = (state[entry] == ENTRY_FILL_SEND) &
+                         ~(rd_sent & (rd_entry == ENTRY_INDEX_W'(entry)));
+      wb_send[entry]   = (state[entry] == ENTRY_WB_SEND) &
+                         ~(wb_sent & (wb_entry == ENTRY_INDEX_W'(entry)));
     end
   end
 
@@ -153,18 +171,10 @@ module fill_flush_buffer
     end
   end
 
-  logic [15:0] free_rest;
-  logic [15:0] reserved;
-
   // Every move holds one reserved entry, and any of them serves its victim
-  always_comb begin
-    reserved = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      reserved[entry] = state[entry] == ENTRY_RESERVED;
-    end
-  end
-
   assign reserved_index = ENTRY_INDEX_W'(lowest_index(reserved));
+
+  logic [15:0] free_rest;
 
   assign first_free  = ENTRY_INDEX_W'(lowest_index(free));
   assign free_rest   = free & ~(16'd1 << first_free);
@@ -219,7 +229,7 @@ module fill_flush_buffer
   // ==========================================================================
 
   logic [ENTRY_INDEX_W-1:0] install_pointer;
-  logic [15:0]        upper_wants;
+  logic [15:0]              upper_wants;
 
   always_comb begin
     upper_wants = '0;
@@ -245,27 +255,35 @@ module fill_flush_buffer
   // Memory request registers
   // ==========================================================================
 
+  // A ready from the pins only moves the request registers. The entry that
+  // was loaded changes state on the next edge, so the ready never reaches
+  // the entry states.
   logic                     rd_load;
   logic [ENTRY_INDEX_W-1:0] rd_pick;
-  logic [ENTRY_INDEX_W-1:0] rd_entry;
+  logic                     wb_waiting;
   logic                     wb_load;
   logic [ENTRY_INDEX_W-1:0] wb_pick;
-  logic [ENTRY_INDEX_W-1:0] wb_entry;
 
-  assign rd_pick = ENTRY_INDEX_W'(lowest_index(fill_send));
-  assign rd_load = (|fill_send) & (~mem_rd_valid | mem_rd_ready);
-  assign wb_pick = ENTRY_INDEX_W'(lowest_index(wb_send));
-  assign wb_load = (|wb_send) & (~mem_wb_valid | mem_wb_ready);
+  assign rd_pick    = ENTRY_INDEX_W'(lowest_index(fill_send));
+  assign rd_load    = (|fill_send) & (~mem_rd_valid | mem_rd_ready);
+  assign wb_pick    = ENTRY_INDEX_W'(lowest_index(wb_send));
+  assign wb_waiting = |wb_send;
+  assign wb_load    = wb_waiting & (~mem_wb_valid | mem_wb_ready);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       mem_rd_valid <= 1'b0;
+      rd_sent      <= 1'b0;
       rd_entry     <= '0;
       mem_rd_addr  <= '0;
       mem_wb_valid <= 1'b0;
+      wb_sent      <= 1'b0;
       wb_entry     <= '0;
       mem_wb_addr  <= '0;
     end else begin
+      rd_sent <= rd_load;
+      wb_sent <= wb_load;
+
       if (rd_load) begin
         mem_rd_valid <= 1'b1;
         rd_entry     <= rd_pick;
@@ -287,30 +305,47 @@ module fill_flush_buffer
   assign mem_rd_id = ENTRY_ID_W'(rd_entry);
   assign mem_wb_id = ENTRY_ID_W'(wb_entry);
 
+  // The gate opens while an entry waits to send, and the ready picks load
+  // or hold in the data path
   logic wb_data_clk;
 
   clock_gate u_wb_data_gate (
     .clk        (core_clk),
-    .enable     (wb_load),
+    .enable     (wb_waiting),
     .test_enable(scan_en),
     .gated_clk  (wb_data_clk)
   );
 
   always_ff @(posedge wb_data_clk) begin
-    mem_wb_data <= lines[wb_pick];
+    if (wb_load) begin
+      mem_wb_data <= lines[wb_pick];
+    end
   end
 
   assign line_data = lines[line_index];
 
   // ==========================================================================
-  // Write-back errors
+  // Write responses and errors
   // ==========================================================================
 
-  logic               bresp_hit;
-  logic [ENTRY_INDEX_W-1:0] bresp_entry;
+  logic [15:0] bresp_hits;
+  logic        bresp_requested;
+  logic        bresp_release;
+  logic        bresp_drop;
 
-  assign bresp_entry = ENTRY_INDEX_W'(mem_bresp_id);
-  assign bresp_hit   = mem_bresp_valid & (state[bresp_entry] == ENTRY_WB_WAIT);
+  always_comb begin
+    bresp_hits      = '0;
+    bresp_requested = 1'b0;
+    bresp_release   = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      bresp_hits[entry] = bresp_valid & (bresp_id == ENTRY_ID_W'(entry)) &
+                          (state[entry] == ENTRY_WB_WAIT);
+      bresp_requested   = bresp_requested | (bresp_hits[entry] & requested[entry]);
+      bresp_release     = bresp_release | (bresp_hits[entry] & from_release[entry]);
+    end
+  end
+
+  assign bresp_drop = (|bresp_hits) & bresp_error & ~bresp_requested;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -318,10 +353,10 @@ module fill_flush_buffer
       wberr_addr    <= '0;
       release_error <= 1'b0;
     end else begin
-      wberr_valid   <= bresp_hit & mem_bresp_error & ~requested[bresp_entry];
-      release_error <= bresp_hit & mem_bresp_error & from_release[bresp_entry];
-      if (bresp_hit && mem_bresp_error && !requested[bresp_entry]) begin
-        wberr_addr <= {functions[bresp_entry], addresses[bresp_entry]};
+      wberr_valid   <= bresp_drop;
+      release_error <= bresp_release & bresp_error;
+      if (bresp_drop) begin
+        wberr_addr <= {functions[ENTRY_INDEX_W'(bresp_id)], addresses[ENTRY_INDEX_W'(bresp_id)]};
       end
     end
   end
@@ -337,6 +372,8 @@ module fill_flush_buffer
     logic         take_a;
     logic         take_b;
     logic         take;
+    logic         open;
+    logic         first_pick;
     entry_alloc_t fields;
     logic         fill_hit;
     logic         capture_hit;
@@ -348,10 +385,18 @@ module fill_flush_buffer
     assign take_a      = alloc_a.valid & (alloc_a.index == ENTRY_INDEX_W'(entry));
     assign take_b      = alloc_b.valid & (alloc_b.index == ENTRY_INDEX_W'(entry));
     assign take        = take_a | take_b;
-    assign fields      = take_a ? alloc_a : alloc_b;
-    assign fill_hit    = mem_fill_valid & (mem_fill_id == ENTRY_ID_W'(entry)) &
+    assign first_pick  = free[entry] & (alloc_a.index == ENTRY_INDEX_W'(entry));
+    assign fields      = first_pick ? alloc_a : alloc_b;
+    assign fill_hit    = fill_valid & (fill_id == ENTRY_ID_W'(entry)) &
                          (state[entry] == ENTRY_FILL_WAIT);
     assign capture_hit = capture & (capture_index == ENTRY_INDEX_W'(entry));
+
+    // Every free or reserved entry is written at each compare, taken or
+    // not, which keeps the tag SRAM and the free-entry search off the gate
+    // enables. Nothing reads the fields of a free or reserved entry. The
+    // fields are chosen by index for the same reason. Allocation A always
+    // takes the first free entry, and B never takes that one.
+    assign open = check_valid & (free[entry] | reserved[entry]);
 
     // State
     always_ff @(posedge core_clk) begin
@@ -359,9 +404,11 @@ module fill_flush_buffer
         state[entry]     <= ENTRY_FREE;
         in_flight[entry] <= 1'b0;
         waiting[entry]   <= 1'b0;
+        engine[entry]    <= 1'b0;
       end else begin
         if (take) begin
-          state[entry] <= fields.state;
+          state[entry]  <= fields.state;
+          engine[entry] <= fields.engine;
         end else if (install_done && view_index == ENTRY_INDEX_W'(entry)) begin
           state[entry] <= install_next;
         end else if (capture_hit) begin
@@ -369,16 +416,16 @@ module fill_flush_buffer
         end else if (line_done && line_index == ENTRY_INDEX_W'(entry)) begin
           state[entry] <= ENTRY_FREE;
         end else if (fill_hit) begin
-          state[entry] <= mem_fill_error ? ENTRY_FILL_ERROR : ENTRY_FILL_READY;
-        end else if (bresp_hit && bresp_entry == ENTRY_INDEX_W'(entry)) begin
+          state[entry] <= fill_error ? ENTRY_FILL_ERROR : ENTRY_FILL_READY;
+        end else if (bresp_hits[entry]) begin
           if (!requested[entry]) begin
             state[entry] <= ENTRY_FREE;
           end else begin
-            state[entry] <= mem_bresp_error ? ENTRY_WB_ERROR : ENTRY_WB_DONE;
+            state[entry] <= bresp_error ? ENTRY_WB_ERROR : ENTRY_WB_DONE;
           end
-        end else if (rd_load && rd_pick == ENTRY_INDEX_W'(entry)) begin
+        end else if (rd_sent && rd_entry == ENTRY_INDEX_W'(entry)) begin
           state[entry] <= ENTRY_FILL_WAIT;
-        end else if (wb_load && wb_pick == ENTRY_INDEX_W'(entry)) begin
+        end else if (wb_sent && wb_entry == ENTRY_INDEX_W'(entry)) begin
           state[entry] <= ENTRY_WB_WAIT;
         end
 
@@ -397,14 +444,14 @@ module fill_flush_buffer
     end
 
     // Address and request fields
-    entry_info_t       info;
-    entry_info_t       fields_info;
+    entry_info_t        info;
+    entry_info_t        fields_info;
     logic [ENTRY_W-1:0] value;
-    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0]  line;
 
     clock_gate u_info_gate (
       .clk        (core_clk),
-      .enable     (take),
+      .enable     (open),
       .test_enable(scan_en),
       .gated_clk  (info_clk)
     );
@@ -412,7 +459,6 @@ module fill_flush_buffer
     always_comb begin
       fields_info.requested    = fields.requested;
       fields_info.from_release = fields.from_release;
-      fields_info.engine       = fields.engine;
       fields_info.function_id  = fields.function_id;
       fields_info.la           = fields.la;
       fields_info.set          = fields.set;
@@ -430,7 +476,6 @@ module fill_flush_buffer
 
     assign requested[entry]    = info.requested;
     assign from_release[entry] = info.from_release;
-    assign engine[entry]       = info.engine;
     assign functions[entry]    = info.function_id;
     assign addresses[entry]    = info.la;
     assign sets[entry]         = info.set;
@@ -445,20 +490,20 @@ module fill_flush_buffer
     // the entry from memory, which its response returns
     clock_gate u_value_gate (
       .clk        (core_clk),
-      .enable     (take | fill_hit),
+      .enable     (open | fill_hit),
       .test_enable(scan_en),
       .gated_clk  (value_clk)
     );
 
     always_ff @(posedge value_clk) begin
-      value <= take ? fields.value : mem_fill_data[info.word*ENTRY_W +: ENTRY_W];
+      value <= fill_hit ? fill_data[info.word*ENTRY_W +: ENTRY_W] : fields.value;
     end
 
     assign values[entry] = value;
 
     // Line data
     always_comb begin
-      fill_line = mem_fill_data;
+      fill_line = fill_data;
       if (info.op == OP_UPDATE) begin
         fill_line[info.word*ENTRY_W +: ENTRY_W] = value;
       end
@@ -479,6 +524,27 @@ module fill_flush_buffer
 
     assign engine_entries[entry]  = engine[entry] & (state[entry] != ENTRY_FREE);
     assign waiting_entries[entry] = waiting[entry];
+  end
+
+  // Slots past the depth
+  for (genvar entry = DEPTH; entry < SLOTS; entry++) begin : g_slot
+    assign state[entry]        = ENTRY_FREE;
+    assign in_flight[entry]    = 1'b0;
+    assign waiting[entry]      = 1'b0;
+    assign engine[entry]       = 1'b0;
+    assign requested[entry]    = 1'b0;
+    assign from_release[entry] = 1'b0;
+    assign functions[entry]    = '0;
+    assign addresses[entry]    = '0;
+    assign sets[entry]         = '0;
+    assign ways[entry]         = '0;
+    assign ops[entry]          = '0;
+    assign tags[entry]         = '0;
+    assign values[entry]       = '0;
+    assign words[entry]        = '0;
+    assign outcomes[entry]     = '0;
+    assign dirty[entry]        = '0;
+    assign lines[entry]        = '0;
   end
 
   for (genvar entry = DEPTH; entry < 16; entry++) begin : g_unused

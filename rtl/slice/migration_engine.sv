@@ -82,10 +82,13 @@ module migration_engine
   // Walk capture
   // ==========================================================================
 
+  // The row is taken on every walk result, refused or not, which keeps the
+  // compare decision off the gate enable. A refused walk reads its set again
+  // before any move uses the row.
   logic walk_taken;
   logic row_clk;
 
-  assign walk_taken = walk_result & ~engine_refused & (state == ENGINE_WALK_WAIT);
+  assign walk_taken = walk_result & (state == ENGINE_WALK_WAIT);
 
   clock_gate u_row_gate (
     .clk        (core_clk),

@@ -151,6 +151,15 @@ module ormara_slice
   logic [COUNT_W-1:0]        response_count;
   logic                      response_room;
 
+  // Memory inputs
+  logic                      fill_valid;
+  logic [ENTRY_ID_W-1:0]     fill_id;
+  logic                      fill_error;
+  logic [LINE_W-1:0]         fill_data;
+  logic                      bresp_valid;
+  logic [ENTRY_ID_W-1:0]     bresp_id;
+  logic                      bresp_error;
+
   // Migration engine
   logic                      engine_valid;
   issue_t                    engine_op;
@@ -159,6 +168,31 @@ module ormara_slice
   logic                      move_result;
   logic                      engine_refused;
   logic [LINE_W-1:0]         walk_row;
+
+  // ==========================================================================
+  // Memory input registers
+  // ==========================================================================
+
+  // Fills and write responses are registered at the pins before any use.
+  // The fill data register runs free, which keeps the pins off every gate
+  // enable and costs no mux.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fill_valid  <= 1'b0;
+      bresp_valid <= 1'b0;
+    end else begin
+      fill_valid  <= mem_fill_valid;
+      bresp_valid <= mem_bresp_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fill_id     <= mem_fill_id;
+    fill_error  <= mem_fill_error;
+    fill_data   <= mem_fill_data;
+    bresp_id    <= mem_bresp_id;
+    bresp_error <= mem_bresp_error;
+  end
 
   // ==========================================================================
   // Input queue and scheduler
@@ -315,6 +349,7 @@ module ormara_slice
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .check_valid      (remap_valid),
     .check_set        (remap_q.set),
     .locked           (locked),
     .record_available (record_available),
@@ -391,6 +426,7 @@ module ormara_slice
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .check_valid      (remap_valid),
     .check_function   (remap_q.issue.function_id),
     .check_la         (remap_q.issue.la),
     .check_set        (remap_q.set),
@@ -430,18 +466,18 @@ module ormara_slice
     .mem_rd_ready     (mem_rd_ready),
     .mem_rd_id        (mem_rd_id),
     .mem_rd_addr      (mem_rd_addr),
-    .mem_fill_valid   (mem_fill_valid),
-    .mem_fill_id      (mem_fill_id),
-    .mem_fill_error   (mem_fill_error),
-    .mem_fill_data    (mem_fill_data),
     .mem_wb_valid     (mem_wb_valid),
     .mem_wb_ready     (mem_wb_ready),
     .mem_wb_id        (mem_wb_id),
     .mem_wb_addr      (mem_wb_addr),
     .mem_wb_data      (mem_wb_data),
-    .mem_bresp_valid  (mem_bresp_valid),
-    .mem_bresp_id     (mem_bresp_id),
-    .mem_bresp_error  (mem_bresp_error),
+    .fill_valid       (fill_valid),
+    .fill_id          (fill_id),
+    .fill_error       (fill_error),
+    .fill_data        (fill_data),
+    .bresp_valid      (bresp_valid),
+    .bresp_id         (bresp_id),
+    .bresp_error      (bresp_error),
     .wberr_valid      (wberr_valid),
     .wberr_addr       (wberr_addr),
     .release_error    (release_error)

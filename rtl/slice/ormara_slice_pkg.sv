@@ -159,7 +159,6 @@ package ormara_slice_pkg;
   typedef struct packed {
     logic                   requested;
     logic                   from_release;
-    logic                   engine;
     logic [FUNC_W-1:0]      function_id;
     logic [LA_W-1:0]        la;
     logic [SET_W-1:0]       set;

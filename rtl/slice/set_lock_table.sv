@@ -11,6 +11,7 @@ module set_lock_table
   input  logic                      rst_n,
   input  logic                      scan_en,
 
+  input  logic                      check_valid,
   input  logic [SET_W-1:0]          check_set,
   output logic                      locked,
   output logic                      record_available,
@@ -105,6 +106,7 @@ module set_lock_table
 
   for (genvar record = 0; record < LOCK_RECORDS; record++) begin : g_record
     logic                     take;
+    logic                     open;
     logic                     row_clk;
     logic                     line_clk;
     logic                     line_enable;
@@ -117,6 +119,8 @@ module set_lock_table
     logic [LINE_W-1:0]        stored_line;
 
     assign take        = alloc.valid & (record_free_index == RECORD_INDEX_W'(record));
+    assign open        = check_valid & ~valid[record] &
+                         (record_free_index == RECORD_INDEX_W'(record));
     assign line_enable = merge & (merge_index == RECORD_INDEX_W'(record));
 
     always_ff @(posedge core_clk) begin
@@ -157,9 +161,12 @@ module set_lock_table
       end
     end
 
+    // The free record that this compare could take is written whether or not
+    // it is taken, which keeps the tag SRAM off the gate enable. Nothing
+    // reads the fields of a free record.
     clock_gate u_row_gate (
       .clk        (core_clk),
-      .enable     (take),
+      .enable     (open),
       .test_enable(scan_en),
       .gated_clk  (row_clk)
     );

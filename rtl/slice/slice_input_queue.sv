@@ -31,18 +31,25 @@ module slice_input_queue
   logic [POINTER_W-1:0] tail;
   logic [POINTER_W-1:0] head;
   logic [POINTER_W-1:0] issue_pointer;
+  logic                 full;
   logic [REQ_W-1:0]     entries [INPUT_QUEUE_DEPTH];
 
   // ==========================================================================
   // Entry storage
   // ==========================================================================
 
+  // The tail entry is written on every edge while the queue has room, with
+  // or without a request, so req_valid stays off the gate enables. Nothing
+  // reads the tail entry before a request lands in it.
+  assign full = (tail[QUEUE_INDEX_W] != head[QUEUE_INDEX_W]) &
+                (tail[QUEUE_INDEX_W-1:0] == head[QUEUE_INDEX_W-1:0]);
+
   for (genvar slot = 0; slot < INPUT_QUEUE_DEPTH; slot++) begin : g_entry
     logic             write_enable;
     logic             entry_clk;
     logic [REQ_W-1:0] stored;
 
-    assign write_enable = req_valid & (tail[QUEUE_INDEX_W-1:0] == QUEUE_INDEX_W'(slot));
+    assign write_enable = ~full & (tail[QUEUE_INDEX_W-1:0] == QUEUE_INDEX_W'(slot));
 
     clock_gate u_gate (
       .clk        (core_clk),
