@@ -1,0 +1,112 @@
+# ============================================================================
+# macros.tcl
+# Slice SRAM row, colour-table macro and channel mouths
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Find the SRAMs
+# ----------------------------------------------------------------------------
+
+set data_srams  {}
+set tag_srams   {}
+set table_srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch [$master getName] {
+    fakeram_256x128 {
+      if {[string match -nocase *tag* [$inst getName]]} {
+        lappend tag_srams $inst
+      } else {
+        lappend data_srams $inst
+      }
+    }
+    fakeram7_64x28 {
+      lappend table_srams $inst
+    }
+  }
+}
+
+if {[llength $data_srams] != 4 || [llength $tag_srams] != 1 || [llength $table_srams] != 1} {
+  error "macros: expected 4 data, 1 tag and 1 colour-table SRAM, found\
+    [llength $data_srams], [llength $tag_srams] and [llength $table_srams]"
+}
+
+# Way order follows the instance names
+set data_srams [lmap item [lsort -dictionary -index 0 [lmap inst $data_srams {
+  list [$inst getName] $inst}]] {lindex $item 1}]
+set tag_sram   [lindex $tag_srams 0]
+set table_sram [lindex $table_srams 0]
+
+# ----------------------------------------------------------------------------
+# Macro row along the south core edge
+# ----------------------------------------------------------------------------
+
+# The kit's 256x128 has every signal pin on its west edge, so R0 faces west
+# and MY faces east. Three equal channels take what the row leaves of the core.
+set sram_width  [expr {[[$tag_sram getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[$tag_sram getMaster] getHeight] / double($dbu)}]
+set channel     [expr {($core_right - $core_left - 5 * $sram_width) / 3.0}]
+
+set row_order [list \
+  channel \
+  [lindex $data_srams 0] R0 \
+  [lindex $data_srams 1] MY \
+  channel \
+  $tag_sram              R0 \
+  [lindex $data_srams 2] MY \
+  channel \
+  [lindex $data_srams 3] R0]
+
+set x $core_left
+set channel_spans {}
+for {set index 0} {$index < [llength $row_order]} {incr index} {
+  set item [lindex $row_order $index]
+  if {$item == "channel"} {
+    lappend channel_spans [list $x [expr {$x + $channel}]]
+    set x [expr {$x + $channel}]
+    continue
+  }
+  set orientation [lindex $row_order [incr index]]
+  place_macro -macro_name [$item getName] -location [list $x $core_bottom] -orientation $orientation
+  set x [expr {$x + $sram_width}]
+}
+
+set row_top [expr {$core_bottom + $sram_height}]
+puts [format "macros: channel %.3f um, row top %.3f um" $channel $row_top]
+
+# ----------------------------------------------------------------------------
+# Colour-table macro on top of D1
+# ----------------------------------------------------------------------------
+
+# Its pins face east like D1's, toward the mouth of the tag channel, where
+# the set add and the tag SRAM address sit.
+set data_1     [lindex $data_srams 1]
+set d1_right   [expr {[[$data_1 getBBox] xMax] / double($dbu)}]
+set table_left [expr {$d1_right - [[$table_sram getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [$table_sram getName] -location [list $table_left $row_top] -orientation MY
+
+foreach inst [list {*}$data_srams $tag_sram $table_sram] {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# Every SRAM pin net leaves its channel through the mouth into the band.
+# A density cap there keeps tracks free for them.
+set mouth_below 8.0
+set mouth_above 4.0
+foreach span $channel_spans {
+  lassign $span left right
+  create_blockage -region [list $left [expr {$row_top - $mouth_below}] \
+    $right [expr {$row_top + $mouth_above}]] -max_density 50
+}

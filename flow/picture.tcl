@@ -1,0 +1,33 @@
+# ============================================================================
+# picture.tcl
+# Placement picture from a DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEW_DEF)
+
+# About 1000 pixels across the die
+proc save_picture {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  set resolution [expr {$width / 1000.0}]
+  save_image -resolution $resolution $::env(VIEW_IMAGE)
+
+  # Estimated routing demand of the placement
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  save_image -resolution $resolution [file rootname $::env(VIEW_IMAGE)]_rudy.png
+}
+
+gui::show save_picture false
