@@ -77,18 +77,30 @@ module axi_manager
   localparam int WRITE_W = ENTRY_ID_W + LINE_ADDR_W + LINE_W;
 
   // ==========================================================================
-  // Region copy
+  // Region copies
   // ==========================================================================
 
-  // A local copy keeps the address outputs on short paths. It follows REGION
-  // one cycle later.
-  logic [7:0] region_copy;
+  // Each channel keeps its own copy of REGION for short address paths. A copy
+  // follows REGION only while its channel holds no transfer, so an address
+  // never changes between valid and its handshake.
+  logic [7:0] read_region;
+  logic [7:0] write_region;
+  logic       read_hold;
+  logic       write_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      region_copy <= '0;
-    end else begin
-      region_copy <= region;
+      read_region <= '0;
+    end else if (!read_hold) begin
+      read_region <= region;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_region <= '0;
+    end else if (!write_hold) begin
+      write_region <= region;
     end
   end
 
@@ -125,7 +137,8 @@ module axi_manager
 
   assign axi_arvalid = read_chain_valid & port_enable;
   assign axi_arid    = {read_chain_slice, read_chain_data[LINE_ADDR_W +: ENTRY_ID_W]};
-  assign axi_araddr  = {region_copy, read_chain_data[LINE_ADDR_W-1:0], 4'b0000};
+  assign axi_araddr  = {read_region, read_chain_data[LINE_ADDR_W-1:0], 4'b0000};
+  assign read_hold   = read_chain_valid & ~(axi_arready & port_enable);
 
   // ==========================================================================
   // Write-back chain and write address and data channels
@@ -183,7 +196,8 @@ module axi_manager
   end
 
   assign axi_awid   = {write_chain_slice, write_chain_data[LINE_W+LINE_ADDR_W +: ENTRY_ID_W]};
-  assign axi_awaddr = {region_copy, write_chain_data[LINE_W +: LINE_ADDR_W], 4'b0000};
+  assign axi_awaddr = {write_region, write_chain_data[LINE_W +: LINE_ADDR_W], 4'b0000};
+  assign write_hold = write_chain_valid & ~write_retire;
   assign axi_wdata  = write_chain_data[LINE_W-1:0];
 
   // ==========================================================================
