@@ -127,7 +127,6 @@ var
   Engine       : EngineState;
   WaitList     : array [EntryId] of boolean;
   WalkWay      : WayId;
-  WalkLast     : boolean;
   EngineToPipe : EngineMessage;
   PipeToEngine : EngineMessage;
 
@@ -698,7 +697,6 @@ rule "engine wait list empties"
 begin
   Engine := EngineWalk;
   WalkWay := 0;
-  WalkLast := false;
 end;
 
 rule "engine sends a move"
@@ -918,7 +916,6 @@ begin
   Releasing := false;
   Engine := EngineIdle;
   undefine WalkWay;
-  WalkLast := false;
   EngineToPipe := NoMove;
   PipeToEngine := NoMove;
 end;

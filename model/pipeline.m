@@ -135,12 +135,11 @@ var
   Pipe       : array [Stage] of PipeOp;
   Entries    : array [EntryId] of BufferEntry;
 
-  -- write port and read port of memory, one transfer an entry
+  -- memory write port, one transfer an entry
   WriteBusy  : array [EntryId] of boolean;
   WriteDone  : array [EntryId] of boolean;
   WriteLine  : array [EntryId] of LineId;
   WriteData  : array [EntryId] of Value;
-  ReadBusy   : array [EntryId] of boolean;
 
   -- colour table of the function under test
   CurrentValid  : boolean;
@@ -1097,7 +1096,6 @@ begin
     WriteDone[e] := false;
     undefine WriteLine[e];
     undefine WriteData[e];
-    ReadBusy[e] := false;
   end;
   CurrentValid := true;
   CurrentSet := OLD_SET;
