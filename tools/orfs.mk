@@ -1,0 +1,146 @@
+# ============================================================================
+# orfs.mk
+# Layout stages in OpenROAD-flow-scripts on laypnr
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+LAYOUT_EXE     ?= /usr/local/bin/laypnr
+PICTURE_EXE    ?= openroad
+LAYOUT_THREADS ?= 8
+PYTHON         ?= python3
+
+SRAM_VIEW_DIR  := $(CURDIR)/build/sram_views
+SRAM_VIEWS     := $(SRAM_VIEW_DIR)/fakeram_256x128.lib $(SRAM_VIEW_DIR)/fakeram7_64x28.lib
+
+# The platform sets DONT_USE_CELLS itself, so only the command line overrides
+# it. DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1) result that feeds the stage, $(2) hooks of the stage
+restage = @if [ -f $(1) ]; then for hook in $(2); do \
+  if [ $$hook -nt $(1) ]; then echo "restage: $$hook changed"; touch $(1); fi; done; fi
+
+# ----------------------------------------------------------------------------
+# One level's flow
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) netlist, $(3) constraints
+define layout_level
+$(1)_WORK    := $(CURDIR)/build/$(1)/flow
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_NETLIST := $(2)
+$(1)_SDC     := $(3)
+
+# The synthesized netlist and SDC enter as 1_2_yosys.v and .sdc. The flow's
+# own synthesis files are dated before them, so that it skips synthesis and
+# still reruns every later stage when either input changes.
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$($(1)_WORK) \
+  FLOW_HOME=$$(FLOW_HOME) \
+  OPENROAD_EXE=$$(LAYOUT_EXE) \
+  NUM_CORES=$$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+  SDC_FILE=$$($(1)_SDC) \
+  SRAM_VIEW_DIR=$$(SRAM_VIEW_DIR) \
+  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)'
+
+$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil &: $$($(1)_NETLIST) $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v
+	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
+	touch $$(@D)/clock_period.txt $$(@D)/1_1_yosys_canonicalize.rtlil
+	touch $$(@D)/1_2_yosys.v $$(@D)/1_2_yosys.sdc
+
+# The flow does not track its hooks, so a stage whose hook changed is marked
+# stale by touching the result that feeds it.
+$(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
+	$$(call restage,$$($(1)_RESULTS)/1_synth.odb,flow/common.mk flow/$(1)/config.mk flow/scan_swap.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn_check.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_floorplan.odb,flow/scan_stitch.tcl)
+
+# Views for the checks that read DEF and Verilog
+$(CURDIR)/build/$(1)/flow/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
+	cd $$($(1)_WORK) && $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  VIEW_DB=$$< VIEW_DEF=$$@ VIEW_NETLIST=$(CURDIR)/build/$(1)/flow/placed.v
+
+$(CURDIR)/build/$(1)/flow/floorplan.def: $$($(1)_RESULTS)/2_floorplan.odb
+	cd $$($(1)_WORK) && $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_DB=$$< VIEW_DEF=$$@
+
+$(1)-review: $$($(1)_RESULTS)/3_3_place_gp.odb
+	cd $$($(1)_WORK) && $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_review
+
+# Stops on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply, in any stage's log or report
+$(1)-flow-check: $(1)-review
+	@logs="$$($(1)_WORK)/logs/asap7/$(1)/base/*.log $$($(1)_WORK)/reports/asap7/$(1)/base/place_review/check_setup.rpt"; \
+	status=0; \
+	check() { if grep -H -E "$$$$2" $$$$logs | head -5 | grep .; then echo "flow check: $$$$1"; status=1; fi; }; \
+	check "unconstrained endpoint" '$$(FLOW_UNCONSTRAINED)'; \
+	check "constraint that matches nothing" '$$(FLOW_UNMATCHED)'; \
+	check "illegal macro" '$$(FLOW_ILLEGAL_MACRO)'; \
+	check "unconnected supply" '$$(FLOW_SUPPLY)'; \
+	for net in VDD VSS; do \
+	  grep -q "All shapes on net $$$$net are connected" $$($(1)_WORK)/logs/asap7/$(1)/base/2_4_floorplan_pdn.log \
+	    || { echo "flow check: supply $$$$net not shown connected"; status=1; }; \
+	done; \
+	test $$$$status -eq 0 && echo "flow check: $(1) clean"; exit $$$$status
+
+$(CURDIR)/build/$(1)/flow/placed.png: $(CURDIR)/build/$(1)/flow/placed.def
+	QT_QPA_PLATFORM=offscreen VIEW_DEF=$$< VIEW_IMAGE=$$@ \
+	  TECH_LEF=$$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$$(wildcard $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	    $$(EXTRA_PICTURE_LEFS)" \
+	  $$(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+endef
+
+# Messages that the flow check stops on
+FLOW_UNCONSTRAINED = unconstrained endpoints|missing set_(input|output)_delay
+FLOW_UNMATCHED     = \[WARNING STA-[0-9]+\] .*(not found\.|does nothing)
+FLOW_ILLEGAL_MACRO = \[WARNING DPL-(0005|9520|9532)\]|\[ERROR (MPL|PDN|IFP)-
+FLOW_SUPPLY        = \[(WARNING|ERROR) PSM-|has no supply|unconnected supply
+
+$(SRAM_VIEWS): scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py --out $(SRAM_VIEW_DIR)
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+SLICE_NETLIST ?= $(CURDIR)/build/ormara_slice/synth/ormara_slice.v
+SLICE_SDC     ?= $(CURDIR)/constraints/ormara_slice.sdc
+
+$(eval $(call layout_level,ormara_slice,$(SLICE_NETLIST),$(SLICE_SDC)))
+
+.PHONY: place-slice floorplan-slice outline-slice
+place-slice: ormara_slice-inputs
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(CURDIR)/build/ormara_slice/flow/placed.def $(CURDIR)/build/ormara_slice/flow/floorplan.def
+
+floorplan-slice: ormara_slice-inputs
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/2_floorplan.odb
+
+outline-slice: ormara_slice-inputs
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/1_synth.odb
+	$(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/outline.tcl
+
+$(ormara_slice_RESULTS)/3_3_place_gp.odb: ormara_slice-inputs
+	$(ormara_slice_ORFS) $@
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_NETLIST ?= $(CURDIR)/build/ormara_mc/synth/ormara_mc.v
+TOP_SDC     ?= $(CURDIR)/constraints/ormara_mc.sdc
+
+$(eval $(call layout_level,ormara_mc,$(TOP_NETLIST),$(TOP_SDC)))
+
+.PHONY: place-top
+place-top: ormara_mc-inputs
+	$(ormara_mc_ORFS) $(ormara_mc_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(CURDIR)/build/ormara_mc/flow/placed.def
