@@ -1,0 +1,80 @@
+# ============================================================================
+# Makefile
+# Ormara-MC synthesis, layout and checks
+# ============================================================================
+
+.DEFAULT_GOAL := place-slice
+
+PYTHON ?= python3
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: synth model bench early check check-floorplan ci signoff
+
+# ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+
+synth: synth-slice synth-top
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Locked limits, design files and the testbench at both levels
+bench: $(SRAM_VIEWS)
+	signoff run signoff/ormara_slice.toml --only lock,design,bench
+	signoff run signoff/ormara_mc.toml --only lock,design,bench
+
+# Constraints and taps before routing: the slice on its placed DEF, the top
+# on its synthesized netlist until it is placed
+early: place-slice synth-top
+	signoff run signoff/ormara_slice.toml --early build/ormara_slice/flow/placed.def
+	signoff run signoff/ormara_mc.toml --early build/ormara_mc/synth/ormara_mc.v
+
+check-floorplan: place-slice
+	$(PYTHON) scripts/check_floorplan.py --config flow/ormara_slice/config.mk \
+	  --floorplan build/ormara_slice/flow/floorplan.def \
+	  --placed build/ormara_slice/flow/placed.def \
+	  --chains build/ormara_slice/flow/results/asap7/ormara_slice/base/scan_chains.txt
+
+check: ormara_slice-flow-check eqcheck-slice check-floorplan
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, a failed one too, and the last line counts them
+CI_STEPS = ci-bench ci-place ci-eqcheck ci-early ci-floorplan
+
+ci-bench: bench
+ci-place: synth place-slice ormara_slice-flow-check
+ci-eqcheck: eqcheck-slice
+ci-early: early
+ci-floorplan: check-floorplan
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Runs the whole sign-off at both levels on what the flow has built. The
+# stages after global placement are not in the flow yet, so the layout,
+# timing and deck checks fail until they are.
+signoff: place-slice place-top
+	signoff run signoff/ormara_slice.toml
+	signoff run signoff/ormara_mc.toml
