@@ -102,11 +102,13 @@ foreach inst [list {*}$data_srams $tag_sram $table_sram] {
 # ----------------------------------------------------------------------------
 
 # Every SRAM pin net leaves its channel through the mouth into the band.
-# A density cap there keeps tracks free for them.
+# The global placer keeps cells out of a soft blockage there, which leaves
+# tracks free for those nets. A partial blockage would also hold the taps and
+# end caps of the channel rows, which the legality check then flags.
 set mouth_below 8.0
 set mouth_above 4.0
 foreach span $channel_spans {
   lassign $span left right
   create_blockage -region [list $left [expr {$row_top - $mouth_below}] \
-    $right [expr {$row_top + $mouth_above}]] -max_density 50
+    $right [expr {$row_top + $mouth_above}]] -soft
 }
