@@ -22,11 +22,13 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 report_checks -unconstrained -format end > $out/endpoints.rpt
 
 # The two SRAM paths named as risks: into the SRAM pins and out of them
-set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-report_checks -path_delay max -corner slow -to [get_pins -of_objects $srams -filter "direction == input"] \
-  -group_path_count 6 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $out/setup_into_srams.rpt
-report_checks -path_delay max -corner slow -from $srams \
-  -group_path_count 6 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $out/setup_from_srams.rpt
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $srams] > 0} {
+  report_checks -path_delay max -corner slow -to [get_pins -of_objects $srams -filter "direction == input"] \
+    -group_path_count 6 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $out/setup_into_srams.rpt
+  report_checks -path_delay max -corner slow -from $srams \
+    -group_path_count 6 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $out/setup_from_srams.rpt
+}
 check_setup -verbose > $out/check_setup.rpt
 
 set summary [open $out/summary.txt w]
@@ -39,9 +41,23 @@ puts $summary "hold_fast_ps  [format %.1f [sta::time_sta_ui [sta::worst_slack_cm
 # ----------------------------------------------------------------------------
 
 # Cells are not legal before detailed placement, so the check always fails.
-# Only its lines on macros and fixed cells are read.
+# Only its faults on macros and other fixed cells count, and each is named
+# on a line of its own for the flow check.
 catch {check_placement -report_file $out/check_placement.rpt} result
-puts $result
+
+set report [open $out/check_placement.rpt]
+set names [lsort -unique [regexp -all -inline {"name": "[^"]+"} [read $report]]]
+close $report
+set illegal 0
+foreach item $names {
+  regexp {"name": "([^"]+)"} $item -> name
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst != "NULL" && ([[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER})} {
+    puts "illegal fixed cell: $name ([[$inst getMaster] getName])"
+    incr illegal
+  }
+}
+puts "legality of fixed cells: $illegal faults"
 
 # ----------------------------------------------------------------------------
 # Area

@@ -1,0 +1,33 @@
+# ============================================================================
+# abstract.tcl
+# Slice LEF and slow timing view for the top
+# ============================================================================
+
+# Taken after global placement, so that the top can be floorplanned while
+# the slice goes on. The timing view has ideal clocks and placement wires,
+# and is replaced by the routed slice's views.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+
+write_abstract_lef -bloat_occupied_layers $out/ormara_slice.lef
+
+# The input driving cell would be counted into every arc of the view, so
+# the constraints are read without it
+set source [open $::env(RESULTS_DIR)/2_floorplan.sdc]
+set sdc [open $out/view.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $sdc $line
+  }
+}
+close $source
+close $sdc
+read_sdc $out/view.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+estimate_parasitics -placement
+write_timing_model -corner slow -library_name ormara_slice_slow $out/ormara_slice_slow.lib
