@@ -98,7 +98,7 @@ endef
 # Messages that the flow check stops on
 FLOW_UNCONSTRAINED = unconstrained endpoints|missing set_(input|output)_delay
 FLOW_UNMATCHED     = \[WARNING STA-[0-9]+\] .*(not found\.|does nothing)
-FLOW_ILLEGAL_MACRO = \[WARNING DPL-(0005|9520|9532)\]|\[ERROR (MPL|PDN|IFP)-
+FLOW_ILLEGAL_MACRO = illegal fixed cell|\[WARNING DPL-(9520|9532)\]|\[ERROR (MPL|PDN|IFP)-
 FLOW_SUPPLY        = \[(WARNING|ERROR) PSM-|has no supply|unconnected supply
 
 $(SRAM_VIEWS): scripts/sram_views.py
@@ -131,6 +131,17 @@ outline-slice: ormara_slice-inputs
 $(ormara_slice_RESULTS)/3_3_place_gp.odb: ormara_slice-inputs
 	$(ormara_slice_ORFS) $@
 
+# Early abstract of the placed slice for the top's floorplan
+SLICE_ABSTRACT_DIR := $(CURDIR)/build/ormara_slice/flow/abstract
+SLICE_ABSTRACT     := $(SLICE_ABSTRACT_DIR)/ormara_slice.lef $(SLICE_ABSTRACT_DIR)/ormara_slice_slow.lib
+
+$(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb
+	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
+	  ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) RUN_LOG_NAME_STEM=abstract
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_ABSTRACT)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -141,6 +152,6 @@ TOP_SDC     ?= $(CURDIR)/constraints/ormara_mc.sdc
 $(eval $(call layout_level,ormara_mc,$(TOP_NETLIST),$(TOP_SDC)))
 
 .PHONY: place-top
-place-top: ormara_mc-inputs
+place-top: $(SLICE_ABSTRACT) ormara_mc-inputs
 	$(ormara_mc_ORFS) $(ormara_mc_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory $(CURDIR)/build/ormara_mc/flow/placed.def
