@@ -30,14 +30,14 @@ export ADDITIONAL_LIBS += $(SLICE_VIEW_DIR)/ormara_slice_slow.lib
 #   width  = west + east + 4 w + 3 c
 #   height = width / 2 = 2 h + 2 m + spine
 #
-# With w = 116.00, h = 131.22, c = 10 and m = 8, a spine of 45 um needs
-# west + east = 2 (2 h + 2 m + 45) - 4 w - 3 c = 152.9 um. The strips keep
-# the 1:2 share of the plan, 51 and 102 um, which gives a die of
-# 647.0 x 323.5 um and a spine of 45.06 um.
-export DIE_AREA  = 0 0 647.0 323.5
-export CORE_AREA = 1.08 1.08 645.92 322.42
+# With w = 116.00, h = 132.84, c = 10 and m = 8, a spine of 45 um needs
+# west + east = 2 (2 h + 2 m + 45) - 4 w - 3 c = 159.4 um. The strips keep
+# the 1:2 share of the plan, 53.2 and 106.4 um, which gives a die of
+# 653.6 x 326.8 um and a spine of 45.12 um.
+export DIE_AREA  = 0 0 653.6 326.8
+export CORE_AREA = 1.08 1.08 652.52 325.72
 
-export TOP_WEST_STRIP   = 51.0
+export TOP_WEST_STRIP   = 53.2
 export TOP_CHANNEL      = 10.0
 export TOP_MARGIN_SOUTH = 8.0
 

@@ -20,9 +20,9 @@ export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ormara_slice.sdc
 # (7110.2 + A / 0.54) / 113.84, rounded up to a 0.27 um row.
 #
 #   A at scan size     core              die
-#   4083.5 um2         113.84 x 129.06   116.00 x 131.22
-export DIE_AREA  = 0 0 116.00 131.22
-export CORE_AREA = 1.08 1.08 114.92 130.14
+#   4178.8 um2         113.84 x 130.68   116.00 x 132.84
+export DIE_AREA  = 0 0 116.00 132.84
+export CORE_AREA = 1.08 1.08 114.92 131.76
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ormara_slice/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/ormara_slice/pins.tcl

@@ -83,15 +83,17 @@ set row_top [expr {$core_bottom + $sram_height}]
 puts [format "macros: channel %.3f um, row top %.3f um" $channel $row_top]
 
 # ----------------------------------------------------------------------------
-# Colour-table macro on top of D1
+# Colour-table macro at the west end of the band
 # ----------------------------------------------------------------------------
 
-# Its pins face east like D1's, toward the mouth of the tag channel, where
-# the set add and the tag SRAM address sit.
-set data_1     [lindex $data_srams 1]
-set d1_right   [expr {[[$data_1 getBBox] xMax] / double($dbu)}]
-set table_left [expr {$d1_right - [[$table_sram getMaster] getWidth] / double($dbu)}]
-place_macro -macro_name [$table_sram getName] -location [list $table_left $row_top] -orientation MY
+# The band is the east-west route of the slice, and a macro inside it
+# leaves only M6 for the wires that cross it. At the west core edge, beside
+# the configuration pins and clear of the outer channel's mouth, it faces
+# east toward the set add and the tag SRAM address.
+set core_top     [expr {[$core yMax] / double($dbu)}]
+set table_height [expr {[[$table_sram getMaster] getHeight] / double($dbu)}]
+set table_bottom [expr {$row_top + ($core_top - $row_top - $table_height) / 2.0}]
+place_macro -macro_name [$table_sram getName] -location [list $core_left $table_bottom] -orientation MY
 
 foreach inst [list {*}$data_srams $tag_sram $table_sram] {
   $inst setPlacementStatus FIRM
