@@ -16,9 +16,9 @@ SRAM_VIEWS     := $(SRAM_VIEW_DIR)/fakeram_256x128.lib $(SRAM_VIEW_DIR)/fakeram7
 # it. DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# $(1) result that feeds the stage, $(2) hooks of the stage
+# $(1) result of the stage, $(2) hooks of the stage
 restage = @if [ -f $(1) ]; then for hook in $(2); do \
-  if [ $$hook -nt $(1) ]; then echo "restage: $$hook changed"; touch $(1); fi; done; fi
+  if [ $$hook -nt $(1) ]; then echo "restage: $$hook changed"; rm -f $(1); break; fi; done; fi
 
 # ----------------------------------------------------------------------------
 # One level's flow
@@ -52,12 +52,12 @@ $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil &: $$
 	touch $$(@D)/clock_period.txt $$(@D)/1_1_yosys_canonicalize.rtlil
 	touch $$(@D)/1_2_yosys.v $$(@D)/1_2_yosys.sdc
 
-# The flow does not track its hooks, so a stage whose hook changed is marked
-# stale by touching the result that feeds it.
+# The flow does not track its hooks, so the result of a stage whose hook
+# changed is removed, and that stage and the later ones run again.
 $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
-	$$(call restage,$$($(1)_RESULTS)/1_synth.odb,flow/common.mk flow/$(1)/config.mk flow/scan_swap.tcl)
-	$$(call restage,$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn_check.tcl)
-	$$(call restage,$$($(1)_RESULTS)/2_floorplan.odb,flow/scan_stitch.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$(1)/config.mk flow/scan_swap.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl)
+	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
 
 # Views for the checks that read DEF and Verilog
 $(CURDIR)/build/$(1)/flow/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
