@@ -179,6 +179,7 @@ proc sweep_driver {net} {
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain scan_in scan_out clock flops parity"
+puts $report "#   chain stage inversions_from_scan_in flop"
 
 foreach clock [dict keys $chains_by_clock] {
   set indices [lsort -integer [dict get $chains_by_clock $clock]]
