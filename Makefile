@@ -65,7 +65,7 @@ ci:
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	mkdir -p build; echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
