@@ -78,3 +78,11 @@ ci:
 signoff: place-slice place-top
 	signoff run signoff/ormara_slice.toml
 	signoff run signoff/ormara_mc.toml
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+.PHONY: xcheck
+xcheck:
+	bash tools/xcheck.sh

@@ -71,7 +71,7 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - The ports are gated by the asynchronously asserted reset and by
        clear-done from all slices. The ring node answers core accesses
        with an error until clear-done arrives.
-     - resets; ring; four-state run (scripts/xcheck.sh)
+     - resets; ring; four-state run (make xcheck)
    * - O1
      - An install written from the row copied at its miss undoes a later
        update's dirty bit or a neighbouring install.
