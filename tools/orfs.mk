@@ -142,6 +142,9 @@ $(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)
 
+# The top's picture draws the slices from their abstract
+EXTRA_PICTURE_LEFS ?= $(wildcard $(SLICE_ABSTRACT_DIR)/ormara_slice.lef)
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
