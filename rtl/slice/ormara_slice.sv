@@ -170,6 +170,20 @@ module ormara_slice
   logic [LINE_W-1:0]         walk_row;
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // The reset tree's last stage is registered once more here, so the reset's
+  // fan-out to every register starts inside the slice and the pin sees one
+  // load. Every slice adds the same stage, so all slices still leave reset
+  // on one edge.
+  logic local_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Memory input registers
   // ==========================================================================
 
@@ -177,7 +191,7 @@ module ormara_slice
   // The fill data register runs free, which keeps the pins off every gate
   // enable and costs no mux.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fill_valid  <= 1'b0;
       bresp_valid <= 1'b0;
     end else begin
@@ -200,7 +214,7 @@ module ormara_slice
 
   slice_input_queue u_input_queue (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_data       (req_data),
@@ -217,7 +231,7 @@ module ormara_slice
 
   slice_scheduler u_scheduler (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .kill            (kill),
     .init_done       (init_done),
@@ -259,7 +273,7 @@ module ormara_slice
 
   color_remap u_color_remap (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .cfg_ct_valid    (cfg_ct_valid),
@@ -295,7 +309,7 @@ module ormara_slice
 
   tag_pipeline u_tag_pipeline (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .tag_enable       (tag_enable),
@@ -347,7 +361,7 @@ module ormara_slice
 
   set_lock_table u_lock_table (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .check_valid      (remap_valid),
     .check_set        (remap_q.set),
@@ -388,7 +402,7 @@ module ormara_slice
 
   map_data u_map_data (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .compare_valid (compare_valid),
@@ -408,7 +422,7 @@ module ormara_slice
 
   slice_response_queue u_response_queue (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .scan_en    (scan_en),
     .push       (response_valid),
     .push_data  (response),
@@ -424,7 +438,7 @@ module ormara_slice
 
   fill_flush_buffer u_buffer (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .check_valid      (remap_valid),
     .check_function   (remap_q.issue.function_id),
@@ -489,7 +503,7 @@ module ormara_slice
 
   migration_engine u_migration_engine (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .cfg_mig_start   (cfg_mig_start),
     .cfg_mig_function(cfg_mig_function),
