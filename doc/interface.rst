@@ -63,8 +63,10 @@ Both resets can be asserted in any order and at any time, together or
 alone.
 
 Effect of core_rst_n.
-From the first instant of the assertion, req_ready, resp_valid,
-axi_awvalid, axi_wvalid, axi_arvalid, axi_bready and axi_rready are low.
+Within one core_clk period (1.25 ns) of the assertion, measured at the
+block's pins, req_ready, resp_valid, axi_awvalid, axi_wvalid,
+axi_arvalid, axi_bready and axi_rready are low, whether or not the clock
+runs.
 They stay low until every slice has cleared its tag array and color
 table after the release, which takes 260 core_clk cycles (section 2.3).
 Every cached line is lost, dirty lines included, and no write-back is
