@@ -56,7 +56,9 @@
       "+test=resets",
       "+test=ring",
       "+test=hotline",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=hazards +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
