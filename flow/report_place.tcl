@@ -45,17 +45,61 @@ puts $summary "hold_fast_ps  [format %.1f [sta::time_sta_ui [sta::worst_slack_cm
 # on a line of its own for the flow check.
 catch {check_placement -report_file $out/check_placement.rpt} result
 
-set report [open $out/check_placement.rpt]
-set names [lsort -unique [regexp -all -inline {"name": "[^"]+"} [read $report]]]
-close $report
-set illegal 0
-foreach item $names {
-  regexp {"name": "([^"]+)"} $item -> name
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst != "NULL" && ([[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER})} {
-    puts "illegal fixed cell: $name ([[$inst getMaster] getName])"
-    incr illegal
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_fixed {inst} {
+  expr {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}}
+}
+
+# An overlap is reported under one of its two cells. Where that is a fixed
+# cell and every cell over it is still movable, the fault is the movable
+# cell's, which detailed placement moves.
+proc covered_by_movable {block dbu inst box} {
+  lassign $box x0 y0 x1 y1
+  set found 0
+  foreach other [$block getInsts] {
+    if {$other == $inst} {
+      continue
+    }
+    set bbox [$other getBBox]
+    if {[$bbox xMax] <= $x0 * $dbu || [$bbox xMin] >= $x1 * $dbu || [$bbox yMax] <= $y0 * $dbu || [$bbox yMin] >= $y1 * $dbu} {
+      continue
+    }
+    if {[is_fixed $other]} {
+      return 0
+    }
+    set found 1
   }
+  return $found
+}
+
+set report [open $out/check_placement.rpt]
+set category ""
+set faults {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^"(\w+)_failures"} $line -> category]} {
+    continue
+  }
+  set box [lmap {-> value} [regexp -all -inline {"[xy]": "([-0-9.]+)"} $line] {set value}]
+  foreach {-> name} [regexp -all -inline {"name": "([^"]+)"} $line] {
+    set name [string map {\\\\ \\} $name]
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || ![is_fixed $inst]} {
+      continue
+    }
+    if {$category in {Overlap Padding} && [llength $box] == 4 && [covered_by_movable $block $dbu $inst $box]} {
+      continue
+    }
+    lappend faults "$name ([[$inst getMaster] getName], $category)"
+  }
+}
+close $report
+
+set illegal 0
+foreach fault [lsort -unique $faults] {
+  puts "illegal fixed cell: $fault"
+  incr illegal
 }
 puts "legality of fixed cells: $illegal faults"
 
@@ -63,8 +107,6 @@ puts "legality of fixed cells: $illegal faults"
 # Area
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -21,6 +21,10 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ROW_SRAM = "fakeram_256x128"
 TABLE_SRAM = "fakeram7_64x28"
 
+# The row SRAM's pins lie on its west edge, so each DEF orientation faces
+# them one way
+PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -265,10 +269,10 @@ def check_macros(settings, layout, masters, report):
         orient = layout.components[name]["orient"]
         if abs(box[1] - core[1]) > 0.05:
             faults.append("%s is not on the south core edge" % name)
-        if orient not in ("N", "FN"):
-            faults.append("%s has orientation %s, expected R0 or MY" % (name, orient))
+        if orient not in PIN_SIDE:
+            faults.append("%s has orientation %s, expected R0, MX, MY or R180" % (name, orient))
             continue
-        facing_west = orient == "N"
+        facing_west = PIN_SIDE[orient] == "west"
         index = row.index(name)
         left_gap = box[0] - (boxes[row[index - 1]][2] if index > 0 else core[0])
         right_gap = (boxes[row[index + 1]][0] if index + 1 < len(row) else core[2]) - box[2]

@@ -13,16 +13,20 @@ export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ormara_slice.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline at 54% starting utilization: standard-cell area of the netlist
-# entering placement (scan flops in) over the core less the SRAM footprints.
-# The width holds five 16.72 um SRAMs and three channels of 10.08 um inside
-# a 1.08 um margin. With A cells and 7110.2 um2 of SRAMs the core height is
-# (7110.2 + A / 0.54) / 113.84, rounded up to a 0.27 um row.
+# Outline at 54% starting utilization: standard-cell area A of the netlist
+# entering placement (scan flops in) over the core less the SRAM footprints
+# (M = 7110.2 um2). The top's 2:1 die of two rows of four slices gives
+#
+#   4 w + 3 c + west + east = 2 (2 h + 2 m + spine)
+#
+# and with c = 10, m = 8, west = 20, east = 40 and a 45 um spine that holds
+# for w = h + 8. The core keeps the same offset inside a 1.08 um margin, so
+# its height solves h_c (h_c + 8) = M + A / 0.54, rounded up to a 0.27 um row.
 #
 #   A at scan size     core              die
-#   4178.8 um2         113.84 x 130.68   116.00 x 132.84
-export DIE_AREA  = 0 0 116.00 132.84
-export CORE_AREA = 1.08 1.08 114.92 131.76
+#   4178.9 um2         125.99 x 117.99   128.15 x 120.15
+export DIE_AREA  = 0 0 128.15 120.15
+export CORE_AREA = 1.08 1.08 127.07 119.07
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ormara_slice/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/ormara_slice/pins.tcl

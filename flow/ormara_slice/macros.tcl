@@ -49,29 +49,38 @@ set table_sram [lindex $table_srams 0]
 # Macro row along the south core edge
 # ----------------------------------------------------------------------------
 
-# The kit's 256x128 has every signal pin on its west edge, so R0 faces west
-# and MY faces east. Three equal channels take what the row leaves of the core.
-set sram_width  [expr {[[$tag_sram getMaster] getWidth] / double($dbu)}]
-set sram_height [expr {[[$tag_sram getMaster] getHeight] / double($dbu)}]
-set channel     [expr {($core_right - $core_left - 5 * $sram_width) / 3.0}]
+# The kit's 256x128 has every signal pin on its west edge, with the read
+# data in the lowest 37 um and the clock at the top. MX keeps the pins west
+# and R180 turns them east, both with the read data at the top of the
+# channel. The four ways' read data then meet beside the band, where wires
+# between channels have M2, M4 and M6, instead of crossing the SRAMs on M6
+# alone at the foot of the row.
+#
+# The outer channel serves D0 alone and keeps 10 um. The other two each face
+# two SRAMs, with twice the pins, mouth nets and hold buffers, so they share
+# what the row leaves.
+set sram_width     [expr {[[$tag_sram getMaster] getWidth] / double($dbu)}]
+set sram_height    [expr {[[$tag_sram getMaster] getHeight] / double($dbu)}]
+set outer_channel  10.08
+set shared_channel [expr {($core_right - $core_left - 5 * $sram_width - $outer_channel) / 2.0}]
 
 set row_order [list \
-  channel \
-  [lindex $data_srams 0] R0 \
-  [lindex $data_srams 1] MY \
-  channel \
-  $tag_sram              R0 \
-  [lindex $data_srams 2] MY \
-  channel \
-  [lindex $data_srams 3] R0]
+  $outer_channel \
+  [lindex $data_srams 0] MX \
+  [lindex $data_srams 1] R180 \
+  $shared_channel \
+  $tag_sram              MX \
+  [lindex $data_srams 2] R180 \
+  $shared_channel \
+  [lindex $data_srams 3] MX]
 
 set x $core_left
 set channel_spans {}
 for {set index 0} {$index < [llength $row_order]} {incr index} {
   set item [lindex $row_order $index]
-  if {$item == "channel"} {
-    lappend channel_spans [list $x [expr {$x + $channel}]]
-    set x [expr {$x + $channel}]
+  if {[string is double $item]} {
+    lappend channel_spans [list $x [expr {$x + $item}]]
+    set x [expr {$x + $item}]
     continue
   }
   set orientation [lindex $row_order [incr index]]
@@ -80,7 +89,7 @@ for {set index 0} {$index < [llength $row_order]} {incr index} {
 }
 
 set row_top [expr {$core_bottom + $sram_height}]
-puts [format "macros: channel %.3f um, row top %.3f um" $channel $row_top]
+puts [format "macros: channels %.3f and %.3f um, row top %.3f um" $outer_channel $shared_channel $row_top]
 
 # ----------------------------------------------------------------------------
 # Colour-table macro at the west end of the band
@@ -104,13 +113,13 @@ foreach inst [list {*}$data_srams $tag_sram $table_sram] {
 # ----------------------------------------------------------------------------
 
 # Every SRAM pin net leaves its channel through the mouth into the band.
-# The global placer keeps cells out of a soft blockage there, which leaves
-# tracks free for those nets. A partial blockage would also hold the taps and
-# end caps of the channel rows, which the legality check then flags.
-set mouth_below 8.0
-set mouth_above 4.0
+# The global placer keeps cells out of a soft blockage over the band's edge
+# there, which leaves tracks free for those nets. The channel below stays
+# open, since the read data logic belongs beside its pins at the top. A
+# partial blockage would also hold the taps and end caps of the rows, which
+# the legality check then flags.
+set mouth_depth 4.0
 foreach span $channel_spans {
   lassign $span left right
-  create_blockage -region [list $left [expr {$row_top - $mouth_below}] \
-    $right [expr {$row_top + $mouth_above}]] -soft
+  create_blockage -region [list $left $row_top $right [expr {$row_top + $mouth_depth}]] -soft
 }

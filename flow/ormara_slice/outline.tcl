@@ -16,9 +16,13 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set utilization 0.54
-set die_width   116.0
 set margin      1.08
 set row_height  0.27
+
+# The top's 2:1 die gives 4 w + 3 c + west + east = 2 (2 h + 2 m + spine).
+# With 10 um channels, 8 um margins, strips of 20 and 40 um and a 45 um
+# spine, that holds for w = h + 8, so the slice is 8 um wider than tall.
+set width_over_height 8.0
 
 # ----------------------------------------------------------------------------
 # Cell and macro area
@@ -49,9 +53,13 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-set core_width  [expr {$die_width - 2 * $margin}]
+# Core w_c x h_c with w_c = h_c + 8 and w_c h_c = macros + cells / 0.54
 set core_area   [expr {$macro_area + $cell_area / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set offset      $width_over_height
+set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $core_area)) / 2}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width  [expr {$core_height + $offset}]
+set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
 puts [format "outline: cells %.1f um2 (%d flops at scan size), macros %.1f um2" $cell_area $flops $macro_area]
