@@ -247,8 +247,16 @@ Starting utilization is the standard-cell area of the netlist entering
 placement, scan flops included, over the core area less the macro
 footprints.
 This is the density that the placer and router see.
-The slice outline is set for 54% starting utilization from the first
-synthesis and frozen at RTL freeze.
+The slice outline is set for 54% starting utilization from the
+netlist entering placement and frozen at RTL freeze.
+Its shape follows from the top (section 5.2).
+With the planned strips, channels, margins and spine held, a 2:1 die
+needs a slice width of w = h + 8 um, and the slice's area at 54% then
+gives its size.
+The first complete netlist (22,343 instances at buffer depth 12) gave
+128.15 by 120.15 um.
+The macro row then has about 14 um to spare, which widens the two
+shared logic channels.
 The sign-off figure utilisation_pct counts the macros as well and reads
 about 81% for the same outline.
 Both figures are reported.
@@ -268,9 +276,20 @@ height as
 
    spine = (west + east + 4 w + 3 c) / 2 - 2 h - 2 m
 
-With slices of about 116 by 108 um, 10 um channels, 8 um margins, a
-20 um west strip and a 40 um east strip, the die is about 554 by 277 um
-and the spine about 45 um.
+With slices of about 116 by 108 um, as first estimated, 10 um
+channels, 8 um margins, a 20 um west strip and a 40 um east strip, the
+die is about 554 by 277 um and the spine about 45 um.
+The slices came out larger, and with strips, channels, margins and
+spine held at those values the same rule gives
+
+.. code-block:: text
+
+   w = h + 8 um
+
+because 4 w + 3 c + west + east = 2 (2 h + 2 m + spine) reduces to
+4 w + 90 = 4 h + 122.
+The slice of section 5.1 (128.15 by 120.15 um) then gives a die of
+about 602.6 by 301.3 um.
 The west strip holds the ring node, the configuration registers and the
 migration sequencer, the centre of the spine holds the steering,
 collection and reset tree under the request and response pins, and the
