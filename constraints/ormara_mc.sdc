@@ -45,12 +45,8 @@ set_timing_derate -late  1.05
 set test_pins [get_ports {scan_en test_mode}]
 if {[info exists test_value]} {
   set_case_analysis $test_value $test_pins
-} else {
-  # Free test pins are static while a mode lasts and reach outputs of both
-  # clock domains, so they are bounded to one ring period with no hold check
-  set_max_delay 5000 -ignore_clock_latency -from $test_pins
-  set_false_path -hold -from $test_pins
 }
+set shift_mode [expr {[info exists test_value] && $test_value}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -70,28 +66,31 @@ set core_reference [at_mean_arrival core_clk]
 set ring_reference [at_mean_arrival ring_clk]
 
 # Request port
-set request_in  [get_ports {req_valid req_data[*]}]
-set request_out [get_ports req_ready]
-set_input_delay  {*}$core_reference -max 680 $request_in
-set_input_delay  {*}$core_reference -min 0   $request_in
-set_output_delay {*}$core_reference -max 680 $request_out
-set_output_delay {*}$core_reference -min 0   $request_out
+set request_delay 680
+set request_in    [get_ports {req_valid req_data[*]}]
+set request_out   [get_ports req_ready]
+set_input_delay  {*}$core_reference -max $request_delay $request_in
+set_input_delay  {*}$core_reference -min 0              $request_in
+set_output_delay {*}$core_reference -max $request_delay $request_out
+set_output_delay {*}$core_reference -min 0              $request_out
 
 # Response port
-set response_in  [get_ports resp_ready]
-set response_out [get_ports {resp_valid resp_data[*]}]
-set_input_delay  {*}$core_reference -max 625 $response_in
-set_input_delay  {*}$core_reference -min 0   $response_in
-set_output_delay {*}$core_reference -max 625 $response_out
-set_output_delay {*}$core_reference -min 0   $response_out
+set response_delay 625
+set response_in    [get_ports resp_ready]
+set response_out   [get_ports {resp_valid resp_data[*]}]
+set_input_delay  {*}$core_reference -max $response_delay $response_in
+set_input_delay  {*}$core_reference -min 0               $response_in
+set_output_delay {*}$core_reference -max $response_delay $response_out
+set_output_delay {*}$core_reference -min 0               $response_out
 
 # AXI4 manager
-set axi_in  [get_ports axi_* -filter "direction == input"]
-set axi_out [get_ports axi_* -filter "direction == output"]
-set_input_delay  {*}$core_reference -max 560 $axi_in
-set_input_delay  {*}$core_reference -min 0   $axi_in
-set_output_delay {*}$core_reference -max 560 $axi_out
-set_output_delay {*}$core_reference -min 0   $axi_out
+set axi_delay 560
+set axi_in    [get_ports axi_* -filter "direction == input"]
+set axi_out   [get_ports axi_* -filter "direction == output"]
+set_input_delay  {*}$core_reference -max $axi_delay $axi_in
+set_input_delay  {*}$core_reference -min 0          $axi_in
+set_output_delay {*}$core_reference -max $axi_delay $axi_out
+set_output_delay {*}$core_reference -min 0          $axi_out
 
 # Register ring
 set ring_in  [get_ports ring_in_*]
@@ -121,17 +120,58 @@ set_input_delay  {*}$ring_reference -min 0 $ring_scan_in
 set_output_delay {*}$ring_reference -max [expr {$scan_share * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_reference -min 0 $ring_scan_out
 
+# The scan ports carry chain data only while scan_en is high, which is the
+# scan_shift mode, where they are timed at the shift period. Elsewhere the
+# chain heads are SI pins that scan_en low deselects, and the tester reads
+# scan_out in shift alone. Setup is therefore not checked on them at the
+# functional period. Their hold check stays, so the flow still repairs it.
+if {!$shift_mode} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to   [get_ports scan_out*]
+}
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$core_reference -max 0 $test_pins
+set_input_delay {*}$core_reference -min 0 $test_pins
+
+# Free test pins are static while a mode lasts and reach registers of both
+# clocks, so they are bounded to one ring period with no hold check
+if {![info exists test_value]} {
+  set_max_delay 5000 -ignore_clock_latency -from $test_pins
+  set_false_path -hold -from $test_pins
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 
 # Both resets are asserted asynchronously and released through two-stage
 # reset synchronizers, so no clock edge times them. Each is bounded to one
-# functional period of its own clock, into the synchronizers and through the
-# port gating to the outputs alike, and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# functional period of its own clock, from its pin into the synchronizers
+# and through the test-mode bypass, and has no hold check.
+set core_reset [get_ports core_rst_n]
+set ring_reset [get_ports ring_rst_n]
+set_input_delay {*}$core_reference -max 0 $core_reset
+set_input_delay {*}$core_reference -min 0 $core_reset
+set_input_delay {*}$ring_reference -max 0 $ring_reset
+set_input_delay {*}$ring_reference -min 0 $ring_reset
+set_max_delay 1250 -ignore_clock_latency -from $core_reset
+set_max_delay 5000 -ignore_clock_latency -from $ring_reset
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# The port gating must take these outputs low within one core_clk period of
+# the reset's assertion, measured at the pins. A maximum delay that ends at
+# an output also subtracts its external delay, so that delay is added back.
+set reset_to_low 1250
+set_max_delay [expr {$reset_to_low + $request_delay}] -ignore_clock_latency \
+  -from $core_reset -to [get_ports req_ready]
+set_max_delay [expr {$reset_to_low + $response_delay}] -ignore_clock_latency \
+  -from $core_reset -to [get_ports resp_valid]
+set_max_delay [expr {$reset_to_low + $axi_delay}] -ignore_clock_latency \
+  -from $core_reset -to [get_ports {axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready}]
 
 # ----------------------------------------------------------------------------
 # Ring and core crossings

@@ -42,9 +42,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # Both test pins are low in func and high in scan_shift, so each mode
 # times its own paths through the clock gates and SRAM enables
+set test_pins [get_ports {scan_en test_mode}]
 if {[info exists test_value]} {
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+  set_case_analysis $test_value $test_pins
 }
+set shift_mode [expr {[info exists test_value] && $test_value}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -72,7 +74,48 @@ set port_delay [expr {$port_share * $core_period}]
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core_reference -max $port_delay [all_inputs -no_clocks]
-set_input_delay  {*}$core_reference -min 0           [all_inputs -no_clocks]
-set_output_delay {*}$core_reference -max $port_delay [all_outputs]
-set_output_delay {*}$core_reference -min 0           [all_outputs]
+# Fills and write responses are broadcast from the east strip to all eight
+# slices, up to about 450 um with a fan-out of eight on every bit, and the
+# slice registers them at its pins. The top therefore takes 70% of the
+# period (875 ps) and the slice keeps 1250 - 38 - 875 = 337 ps for the pin
+# buffer and the register.
+set memory_share 0.70
+set memory_delay [expr {$memory_share * $core_period}]
+set memory_in    {}
+set port_in      {}
+foreach port [all_inputs -no_clocks] {
+  if {[regexp {^mem_(fill|bresp)_} [get_full_name $port]]} {
+    lappend memory_in $port
+  } else {
+    lappend port_in $port
+  }
+}
+
+set_input_delay  {*}$core_reference -max $port_delay   $port_in
+set_input_delay  {*}$core_reference -min 0             $port_in
+set_input_delay  {*}$core_reference -max $memory_delay $memory_in
+set_input_delay  {*}$core_reference -min 0             $memory_in
+set_output_delay {*}$core_reference -max $port_delay   [all_outputs]
+set_output_delay {*}$core_reference -min 0             [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Scan and test pins
+# ----------------------------------------------------------------------------
+
+# The scan ports carry chain data only while scan_en is high, which is the
+# scan_shift mode, where they are timed at the shift period. Elsewhere the
+# chain head is an SI pin that scan_en low deselects, and the top reads
+# scan_out in shift alone. Setup is therefore not checked on them at the
+# functional period. Their hold check stays, so the flow still repairs it.
+if {!$shift_mode} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to   [get_ports scan_out*]
+}
+
+# Free test pins are static while a mode lasts. The top bounds them to one
+# ring period from its own pins, and the slice takes half of that, its
+# input delay included, with no hold check.
+if {![info exists test_value]} {
+  set_max_delay 2500 -ignore_clock_latency -from $test_pins
+  set_false_path -hold -from $test_pins
+}

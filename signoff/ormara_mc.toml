@@ -7,6 +7,14 @@ include  = "signoff/ormara_mc.limits.toml"
 design   = "designs/ormara_mc.json"
 patience = 4
 
+# Views of the hardened slice. An early run before the slice is routed
+# points them at the abstract of its placed layout with -D.
+[vars]
+slice_lef     = "build/ormara_slice/final/ormara_slice.lef"
+slice_slow    = "build/ormara_slice/final/ormara_slice_slow.lib"
+slice_typical = "build/ormara_slice/final/ormara_slice_typical.lib"
+slice_fast    = "build/ormara_slice/final/ormara_slice_fast.lib"
+
 [files]
 synth = "build/ormara_mc/synth/ormara_mc.v"
 def   = "build/ormara_mc/final/ormara_mc.def"
@@ -58,13 +66,13 @@ load_ff = 10
 
 [[macro]]
 name = "ormara_slice"
-lef  = "build/ormara_slice/final/ormara_slice.lef"
+lef  = "$slice_lef"
 gds  = "build/ormara_slice/final/ormara_slice.gds"
 
 [macro.lib]
-slow    = "build/ormara_slice/final/ormara_slice_slow.lib"
-typical = "build/ormara_slice/final/ormara_slice_typical.lib"
-fast    = "build/ormara_slice/final/ormara_slice_fast.lib"
+slow    = "$slice_slow"
+typical = "$slice_typical"
+fast    = "$slice_fast"
 
 [[macro]]
 name  = "fakeram_256x128"

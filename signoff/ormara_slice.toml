@@ -27,14 +27,20 @@ sdc  = ["constraints/ormara_slice_scan_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port is a register at the spine or a side strip of the top, so one
-# share of the period serves all of them (derived in ormara_slice.sdc)
+# Every port is a register at the spine or a side strip of the top, and one
+# share of the period serves most of them (derived in ormara_slice.sdc)
 [[timing.port]]
 name       = ["*"]
 input_pct  = [0.0, 36.0]
 output_pct = [0.0, 36.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 10
+
+# Fills and write responses are registered at the pins, so the top takes
+# the larger share of the period for their broadcast
+[[timing.port]]
+name      = ["mem_fill_*", "mem_bresp_*"]
+input_pct = [0.0, 70.0]
 
 # ----------------------------------------------------------------------------
 # Macros
