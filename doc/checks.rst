@@ -1,0 +1,271 @@
+====================
+Ormara-MC own checks
+====================
+
+1. Scope
+========
+
+The sign-off command judges each level alone.
+Five short scripts of the project measure what it leaves out: the scan
+shift through every chain, the SLVT share over all levels, the core
+clock window and the setup and hold slack across the hierarchy, and the
+static drop of the slice and the top added together.
+Each script prints one line with its figure and PASS or FAIL, and exits
+with 0 only on PASS.
+A missing file, an unread line or section, a crash or a time-out is a
+FAIL.
+
+The scripts are listed in the table below.
+
+.. table:: Own checks
+
+   ==============  ================================  =====================  ==============================
+   Check           Scripts                           Figure                 Pass rule
+   ==============  ================================  =====================  ==============================
+   Scan shift      scripts/scan_shift/               wrong bits per chain   No bit lost, changed or unknown
+   SLVT share      scripts/vt_share.py               slvt_pct               At most 32% of cells
+   Clock window    scripts/clock_window.tcl          insertion, skew (ps)   At most 595 ps and 100 ps
+   Flat timing     scripts/flat_timing.tcl           setup, hold (ps)       No negative slack
+   IR sum          scripts/ir_sum.py                 ir_sum_pct             At most 3% of the supply
+   ==============  ================================  =====================  ==============================
+
+The simulator call of the scan shift is kept with the other tool rules
+in ``tools/scan.mk``.
+
+2. Scan shift
+=============
+
+2.1 Chains
+----------
+
+``trace_chains.py`` reads the stitched gate netlists and walks back from
+every ``scan_out`` bit through buffers, inverters and scan flops (SI to
+QN) to the ``scan_in`` bit that feeds it.
+A slice instance at the top is entered at its ``scan_out`` pin and left
+at the ``scan_in`` pin that the walk reaches inside the slice's own
+netlist, so top chains 0 to 15 are traced through the slices.
+Every SDFH flop inverts from SI to QN, so the parity of a chain is its
+count of flops and inverters, modulo 2.
+
+Each level is compared with the chain file that its stitch wrote
+(``scan_chains.txt``).
+Every listed chain must start at its listed ``scan_in``, and have the
+listed length, parity and flops in the listed order, and no scan flop of
+the level may be left off a chain.
+
+2.2 Shift
+---------
+
+``scan_shift_tb.sv`` drives the level's netlist at 100 MHz with
+``scan_en`` and ``test_mode`` high and every other input low, and drives
+core_clk and ring_clk alike.
+It shifts a random pattern (seed ``SCAN_SEED``) for twice the longest
+chain, and compares each chain's ``scan_out`` with the bit that entered
+one chain length earlier, inverted where the parity is odd.
+Every compared bit has passed every flop of its chain, and an unknown
+bit counts as wrong.
+
+The cells are the kit's behavioural models of RVT cells, with run-time
+copies renamed to LVT and SLVT.
+The copies give every flop 10 ps from clock to output, so that a shifted
+bit cannot race the clock through a clock tree of zero delay.
+The SRAMs are the models in ``tb/models``, and ``test_mode`` holds them
+disabled.
+A chain that cannot be traced is still simulated, with the length and
+parity of the chain file, so that its lost bits are shown too, but the
+check fails.
+
+2.3 Running
+-----------
+
+``make scan-shift-slice`` and ``make scan-shift-top`` run the check in
+``build/checks/scan_shift``.
+The inputs are the variables in the table below, which point at the
+placed netlists until the routed ones take their place.
+
+.. table:: Scan shift inputs
+
+   ======================  ====================================================
+   Variable                Default
+   ======================  ====================================================
+   ``SCAN_SLICE_NETLIST``  ``build/ormara_slice/flow/placed.v``
+   ``SCAN_SLICE_CHAINS``   ``build/ormara_slice/flow/results/.../scan_chains.txt``
+   ``SCAN_TOP_NETLIST``    ``build/ormara_mc/flow/placed.v``
+   ``SCAN_TOP_CHAINS``     ``build/ormara_mc/flow/results/.../scan_chains.txt``
+   ``SCAN_SEED``           1
+   ======================  ====================================================
+
+The top's run reads both netlists.
+It prints one line for each chain with its length, parity, bits checked
+and bits wrong, then ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+3. SLVT share
+=============
+
+``vt_share.py`` counts the kit cells of each level by the flavour suffix
+of their names (``_SL``, ``_L``, ``_R``), from a netlist (``.v``) or a
+DEF (``.def``) of each level.
+The top's instances of another level given are expanded, so that each
+slice counts eight times.
+Tap, filler and decap cells are counted apart and left out of the share,
+as are the SRAM macros named by ``--macro``.
+Any other master that is neither a kit cell nor a level given stops the
+check.
+
+.. code-block:: text
+
+   python3 scripts/vt_share.py --top ormara_mc \
+     --macro fakeram_256x128 --macro fakeram7_64x28 TOP.def SLICE.def
+
+It prints the counts of each level and ``slvt_pct``, which must be at
+most the specification's 32%.
+
+4. Flat timing and clock window
+===============================
+
+4.1 Flat read
+-------------
+
+``flat_read.tcl`` reads the top's and the slice's final netlists and
+links the top, so that the slices are timed through their own cells and
+not through their timing views.
+The top's parasitics are read for the top and the slice's for each of
+the eight slice instances (``read_spef -path``).
+The constraints are the top's SDC of the mode.
+The SRAMs have a typical view only, and the slice's SDC derates them by
+10%, so the flat read applies the same derate.
+Clocks are propagated.
+A driver of a loaded net without parasitics stops the read, except a
+tie cell, since a parasitics file of another netlist would otherwise
+leave nets unannotated without an error.
+
+One session holds one corner (slow or fast) and one mode (func or
+scan_shift).
+``flat_scenes.sh`` runs the four sessions, one after another, and passes
+only when each session exits with 0 and prints its own PASS line.
+Its inputs are given in the table below.
+
+.. table:: Flat read inputs
+
+   ===========================  =======================================================
+   Variable                     Content
+   ===========================  =======================================================
+   ``FLAT_TOP_NETLIST``         Final netlist of the top (sign-off ``layout/final.v``)
+   ``FLAT_SLICE_NETLIST``       Final netlist of the slice
+   ``FLAT_TOP_SPEF_SLOW``       The top's parasitics at the slow corner
+                                (sign-off ``parasitics/SS.spef``), and ``_FAST`` (FF)
+   ``FLAT_SLICE_SPEF_SLOW``     The slice's, likewise, and ``_FAST``
+   ``FLAT_SRAM_LIBS``           The SRAM timing views used by the flow
+   ``FLOW_HOME``                The flow's folder, for the kit's Liberty files
+   ``FLAT_IDEAL_CLOCKS``        1 to read without a tree or parasitics
+   ===========================  =======================================================
+
+.. code-block:: text
+
+   bash scripts/flat_scenes.sh scripts/clock_window.tcl build/checks/flat TIMER
+   bash scripts/flat_scenes.sh scripts/flat_timing.tcl build/checks/flat TIMER
+
+TIMER is the timing tool's command with its options (for example a
+thread count); the wrapper adds ``-no_init -exit`` and the script.
+
+4.2 Clock window
+----------------
+
+The sinks are the clock pins of every rising-edge register and SRAM of
+core_clk, at both levels.
+Clock gates are not sinks.
+For each sink the script takes the latest arrival of the rising edge,
+derates included.
+The insertion delay is the largest of these arrivals and the skew is the
+largest less the smallest.
+Both must be within the specification's 595 ps and 100 ps in each of
+the four scenes, both levels must have sinks, and every sink must have
+an arrival.
+
+4.3 Flat timing
+---------------
+
+The script reports the worst setup and hold slack of each scene and
+writes the five worst paths of each to
+``flat_setup_SCENE.rpt`` and ``flat_hold_SCENE.rpt``.
+No slack may be negative.
+
+4.4 Before the clock tree
+-------------------------
+
+Before the trees are built neither figure can be met.
+With ``FLAT_IDEAL_CLOCKS=1`` the scripts read the placed netlists
+without parasitics and with ideal clocks, to show that every file is
+read, and print their figures.
+These figures mean nothing, and each scene then fails.
+
+5. IR sum
+=========
+
+5.1 Inputs
+----------
+
+The slice's sign-off run measures its own drop, fed at its pins, and
+the top's run measures the drop from the bumps, with each slice as a
+macro that draws its own run's power.
+The limit holds for their sum at 1.25 times the power of the runs.
+``ir_sum.py`` reads the files in the table below.
+
+.. table:: IR sum inputs
+
+   ============================  =========================================================
+   File                          Content read
+   ============================  =========================================================
+   Slice ``report.json``         Check ``ir``, items ``drop/NET``, whose text starts with
+                                 the net's worst drop in percent of the supply; figure
+                                 ``ir_drop_pct``, which must equal the worst net
+   Top ``report.json``           The same, for the top
+   Top ``ir/NET.voltage.csv``    Columns Instance, Terminal, Layer, X location, Y
+                                 location and Voltage, one row for each supply pin of
+                                 each instance; NET is the net name with any character
+                                 other than a letter, digit, ``_``, ``.``, ``!`` or
+                                 ``-`` made ``_``
+   ============================  =========================================================
+
+5.2 Sum
+-------
+
+For each rail and each slice instance (``--instances 'u_slice*'``, eight
+expected), the drop at the slice's supply pins in the top is the largest
+difference between a row's voltage and the rail's nominal value (the
+supply for a power net, 0 V for a ground net), in percent of the supply.
+The slice's own worst drop on the same rail is added to it, and the sum
+is multiplied by 1.25.
+The result must be at most 3% of the supply for every slice and rail.
+A pin drop larger than the top's own worst figure means that the file or
+the supply was misread, and stops the check.
+
+.. code-block:: text
+
+   python3 scripts/ir_sum.py --slice-report build/signoff/ormara_slice/report.json \
+     --top-report build/signoff/ormara_mc/report.json --top-ir build/signoff/ormara_mc/ir \
+     --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
+
+It prints a row for each slice and rail and ``ir_sum_pct``, the worst
+scaled sum.
+The drops rest on the abstract SRAM power and are estimates.
+
+6. Faults the checks were seen to fail on
+=========================================
+
+Each check was run on the faulty inputs in the table below and failed.
+
+.. table:: Fault tests
+
+   ==============  ======================================================  ===============================
+   Check           Faulty input                                            Result
+   ==============  ======================================================  ===============================
+   Scan shift      Placed slice, SI of chain 0 stage 100 left open         Trace fails, 3212 bits unknown
+   Scan shift      Placed slice, SE of that flop tied low                  Trace passes, 1587 bits wrong
+   Scan shift      Placed slice, stage 100 fed from stage 98               3211 traced against 3212 listed
+   SLVT share      Placed slice with every RVT cell renamed SLVT           64.25% against 32%
+   Clock window    Placed netlists, no tree, placement estimates as        Insertion and skew over
+                   parasitics
+   Flat timing     The same                                                Negative setup and hold
+   IR sum          ``tests/cases/ir_sum/over_limit`` (made up)             3.125% against 3%
+   ==============  ======================================================  ===============================
