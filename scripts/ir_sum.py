@@ -47,7 +47,7 @@ def drops_by_net(path):
         raise SumError(f"{path}: the ir check has no drop/NET item")
 
     # The figure is the worst net, so a misread item shows here
-    figure = report.get("figures", {}).get("ir_drop_pct")
+    figure = report.get("figures", {}).get("ir_drop_pct", checks["ir"].get("figures", {}).get("ir_drop_pct"))
     if figure is None:
         raise SumError(f"{path}: no ir_drop_pct figure")
     figure = figure["value"] if isinstance(figure, dict) else figure
