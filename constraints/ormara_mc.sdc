@@ -120,14 +120,23 @@ set_input_delay  {*}$ring_reference -min 0 $ring_scan_in
 set_output_delay {*}$ring_reference -max [expr {$scan_share * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_reference -min 0 $ring_scan_out
 
-# The scan ports carry chain data only while scan_en is high, which is the
-# scan_shift mode, where they are timed at the shift period. Elsewhere the
-# chain heads are SI pins that scan_en low deselects, and the tester reads
-# scan_out in shift alone. Setup is therefore not checked on them at the
-# functional period. Their hold check stays, so the flow still repairs it.
+# The stitched chains connect scan_in only to SI pins and scan_out only to
+# the last register of a chain, and SI is selected only while scan_en is
+# high, which is the scan_shift mode. Outside that mode the scan ports are
+# therefore timed over the 10 ns shift period, as multicycle paths of 8
+# core_clk or 2 ring_clk cycles with hold kept on the launch edge.
 if {!$shift_mode} {
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to   [get_ports scan_out*]
+  set shift_period 10000
+  set core_cycles  [expr {int($shift_period / $core_period)}]
+  set ring_cycles  [expr {int($shift_period / $ring_period)}]
+  set_multicycle_path -setup $core_cycles                -from $core_scan_in
+  set_multicycle_path -hold  [expr {$core_cycles - 1}]   -from $core_scan_in
+  set_multicycle_path -setup $core_cycles                -to   $core_scan_out
+  set_multicycle_path -hold  [expr {$core_cycles - 1}]   -to   $core_scan_out
+  set_multicycle_path -setup $ring_cycles                -from $ring_scan_in
+  set_multicycle_path -hold  [expr {$ring_cycles - 1}]   -from $ring_scan_in
+  set_multicycle_path -setup $ring_cycles                -to   $ring_scan_out
+  set_multicycle_path -hold  [expr {$ring_cycles - 1}]   -to   $ring_scan_out
 }
 
 # ----------------------------------------------------------------------------

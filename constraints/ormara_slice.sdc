@@ -102,14 +102,20 @@ set_output_delay {*}$core_reference -min 0             [all_outputs]
 # Scan and test pins
 # ----------------------------------------------------------------------------
 
-# The scan ports carry chain data only while scan_en is high, which is the
-# scan_shift mode, where they are timed at the shift period. Elsewhere the
-# chain head is an SI pin that scan_en low deselects, and the top reads
-# scan_out in shift alone. Setup is therefore not checked on them at the
-# functional period. Their hold check stays, so the flow still repairs it.
+# The stitched chains connect scan_in only to SI pins and scan_out only to
+# the last register of a chain, and SI is selected only while scan_en is
+# high, which is the scan_shift mode. Outside that mode the scan ports are
+# therefore timed over the 10 ns shift period, as multicycle paths of 8
+# cycles with hold kept on the launch edge.
 if {!$shift_mode} {
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to   [get_ports scan_out*]
+  set shift_period 10000
+  set shift_cycles [expr {int($shift_period / $core_period)}]
+  set scan_in      [get_ports scan_in*]
+  set scan_out     [get_ports scan_out*]
+  set_multicycle_path -setup $shift_cycles              -from $scan_in
+  set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from $scan_in
+  set_multicycle_path -setup $shift_cycles              -to   $scan_out
+  set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to   $scan_out
 }
 
 # Free test pins are static while a mode lasts. The top bounds them to one
