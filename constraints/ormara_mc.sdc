@@ -129,14 +129,14 @@ if {!$shift_mode} {
   set shift_period 10000
   set core_cycles  [expr {int($shift_period / $core_period)}]
   set ring_cycles  [expr {int($shift_period / $ring_period)}]
-  set_multicycle_path -setup $core_cycles                -from $core_scan_in
-  set_multicycle_path -hold  [expr {$core_cycles - 1}]   -from $core_scan_in
-  set_multicycle_path -setup $core_cycles                -to   $core_scan_out
-  set_multicycle_path -hold  [expr {$core_cycles - 1}]   -to   $core_scan_out
-  set_multicycle_path -setup $ring_cycles                -from $ring_scan_in
-  set_multicycle_path -hold  [expr {$ring_cycles - 1}]   -from $ring_scan_in
-  set_multicycle_path -setup $ring_cycles                -to   $ring_scan_out
-  set_multicycle_path -hold  [expr {$ring_cycles - 1}]   -to   $ring_scan_out
+  set_multicycle_path -setup $core_cycles              -from $core_scan_in
+  set_multicycle_path -hold  [expr {$core_cycles - 1}] -from $core_scan_in
+  set_multicycle_path -setup $core_cycles              -to   $core_scan_out
+  set_multicycle_path -hold  [expr {$core_cycles - 1}] -to   $core_scan_out
+  set_multicycle_path -setup $ring_cycles              -from $ring_scan_in
+  set_multicycle_path -hold  [expr {$ring_cycles - 1}] -from $ring_scan_in
+  set_multicycle_path -setup $ring_cycles              -to   $ring_scan_out
+  set_multicycle_path -hold  [expr {$ring_cycles - 1}] -to   $ring_scan_out
 }
 
 # ----------------------------------------------------------------------------
