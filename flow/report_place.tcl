@@ -120,7 +120,10 @@ puts $summary "cell_area_um2 [format %.1f $cell_area]"
 # Trial global route
 # ----------------------------------------------------------------------------
 
-# Only the congestion is read, and nothing is saved
+# Global placement leaves some cells over the macros, where a route has no
+# horizontal layer, so the trial route runs on a legalized copy. Only the
+# congestion is read, and nothing is saved.
+detailed_placement
 global_route -verbose -allow_congestion -congestion_report_file $out/congestion.rpt
 close $summary
 report_design_area

@@ -30,20 +30,23 @@ export ADDITIONAL_LIBS += $(SLICE_VIEW_DIR)/ormara_slice_slow.lib
 #   width  = west + east + 4 w + 3 c
 #   height = width / 2 = 2 h + 2 m + spine
 #
-# With w = 116.00, h = 132.84, c = 10 and m = 8, a spine of 45 um needs
-# west + east = 2 (2 h + 2 m + 45) - 4 w - 3 c = 159.4 um. The strips keep
-# the 1:2 share of the plan, 53.2 and 106.4 um, which gives a die of
-# 653.6 x 326.8 um and a spine of 45.12 um.
-export DIE_AREA  = 0 0 653.6 326.8
-export CORE_AREA = 1.08 1.08 652.52 325.72
+# With c = 10, m = 8, west = 20 and east = 40 the spine is 2 (w - h) + 29,
+# so the slice outline of w = h + 8 (128.15 x 120.15 um) gives a die of
+# 602.6 x 301.3 um and a 45.0 um spine.
+export DIE_AREA  = 0 0 602.6 301.3
+export CORE_AREA = 1.08 1.08 601.52 300.22
 
-export TOP_WEST_STRIP   = 53.2
+export TOP_WEST_STRIP   = 20.0
 export TOP_CHANNEL      = 10.0
 export TOP_MARGIN_SOUTH = 8.0
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ormara_mc/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/ormara_mc/pins.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/ormara_mc/pdn.tcl
+
+# The 164 request and response pins share the 10 um centre channel
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5 M7
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -53,6 +56,9 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.50
+# The top's own cells fill 7% of what the slices leave, and at a density of
+# 0.5 the steering and landing buffers packed the spine centre, where all
+# the trial route's overflow lay. At 0.3 they spread along the spine.
+export PLACE_DENSITY = 0.30
 export SCAN_CHAINS   = core_clk:16 core_clk:17 ring_clk:18
 export SCAN_ORIGIN_X = 20.0

@@ -54,3 +54,18 @@ for {set index 0} {$index < 8} {incr index} {
 
 set spine [expr {$die_top - 2 * $margin - 2 * $height}]
 puts [format "macros: slices %.2f x %.2f um, spine %.2f um" $width $height $spine]
+
+# ----------------------------------------------------------------------------
+# Host channel mouth
+# ----------------------------------------------------------------------------
+
+# The 164 request and response wires leave the centre channel of the north
+# row and turn along the spine to their registers. The global placer keeps
+# cells out of a soft blockage at that turn, which leaves its horizontal
+# tracks to them.
+set host_left   [expr {$west + 2 * $width + $channel}]
+set spine_top   [expr {$die_top - $margin - $height}]
+set mouth_side  10.0
+set mouth_depth 10.0
+create_blockage -region [list [expr {$host_left - $mouth_side}] [expr {$spine_top - $mouth_depth}] \
+  [expr {$host_left + $channel + $mouth_side}] $spine_top] -soft

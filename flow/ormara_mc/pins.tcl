@@ -40,11 +40,13 @@ place_pin -pin_name core_clk -layer M5 -location {2.5 0} -force_to_die_boundary
 # ----------------------------------------------------------------------------
 
 # Request and response sit over the centre channel of the north row, which
-# their wires take down to the spine
+# their wires take down to the spine. Slices leave only M7 to cross them, so
+# the pins stay within the channel's own width, on every vertical layer.
 set channel_centre [expr {$west + 2 * $width + 1.5 * $channel}]
+set channel_edge   0.5
 set host [group_ports {req_* resp_*}]
-set_io_pin_constraint -pin_names $host \
-  -region [format "top:%.2f-%.2f" [expr {$channel_centre - 25}] [expr {$channel_centre + 25}]]
+set_io_pin_constraint -pin_names $host -region [format "top:%.2f-%.2f" \
+  [expr {$channel_centre - $channel / 2 + $channel_edge}] [expr {$channel_centre + $channel / 2 - $channel_edge}]]
 
 # AXI4 on the east edge and the ring on the west edge, both about the spine
 set spine_centre [expr {$die_top / 2.0}]

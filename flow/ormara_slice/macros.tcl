@@ -52,9 +52,7 @@ set table_sram [lindex $table_srams 0]
 # The kit's 256x128 has every signal pin on its west edge, with the read
 # data in the lowest 37 um and the clock at the top. MX keeps the pins west
 # and R180 turns them east, both with the read data at the top of the
-# channel. The four ways' read data then meet beside the band, where wires
-# between channels have M2, M4 and M6, instead of crossing the SRAMs on M6
-# alone at the foot of the row.
+# channel, next to the band.
 #
 # The outer channel serves D0 alone and keeps 10 um. The other two each face
 # two SRAMs, with twice the pins, mouth nets and hold buffers, so they share
@@ -113,13 +111,16 @@ foreach inst [list {*}$data_srams $tag_sram $table_sram] {
 # ----------------------------------------------------------------------------
 
 # Every SRAM pin net leaves its channel through the mouth into the band.
-# The global placer keeps cells out of a soft blockage over the band's edge
-# there, which leaves tracks free for those nets. The channel below stays
-# open, since the read data logic belongs beside its pins at the top. A
+# The global placer keeps cells out of a soft blockage over the channel's
+# top 10 um and the band's edge, which leaves tracks free for those nets.
+# It also lifts the read data's merge between channels into the band, where
+# it crosses on M2, M4 and M6 instead of over the SRAMs on M6 alone. A
 # partial blockage would also hold the taps and end caps of the rows, which
 # the legality check then flags.
-set mouth_depth 4.0
+set mouth_below 10.0
+set mouth_above 4.0
 foreach span $channel_spans {
   lassign $span left right
-  create_blockage -region [list $left $row_top $right [expr {$row_top + $mouth_depth}]] -soft
+  create_blockage -region [list $left [expr {$row_top - $mouth_below}] \
+    $right [expr {$row_top + $mouth_above}]] -soft
 }
