@@ -15,10 +15,10 @@ export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/ormara_mc.sdc
 
 SLICE_VIEW_DIR ?= $(PROJECT_ROOT)/build/ormara_slice/flow/abstract
 
-# Until the routed slice has views of its own corners, the early slow view
-# serves both corners
+# Views of the placed slice until the routed slice has its own
 export ADDITIONAL_LEFS += $(SLICE_VIEW_DIR)/ormara_slice.lef
-export ADDITIONAL_LIBS += $(SLICE_VIEW_DIR)/ormara_slice_slow.lib
+export SLOW_LIB_FILES  += $(SLICE_VIEW_DIR)/ormara_slice_slow.lib
+export FAST_LIB_FILES  += $(SLICE_VIEW_DIR)/ormara_slice_fast.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
