@@ -131,13 +131,18 @@ outline-slice: ormara_slice-inputs
 $(ormara_slice_RESULTS)/3_3_place_gp.odb: ormara_slice-inputs
 	$(ormara_slice_ORFS) $@
 
-# Early abstract of the placed slice for the top's floorplan
+# Early abstract of the placed slice for the top's floorplan, one session a
+# corner
 SLICE_ABSTRACT_DIR := $(CURDIR)/build/ormara_slice/flow/abstract
-SLICE_ABSTRACT     := $(SLICE_ABSTRACT_DIR)/ormara_slice.lef $(SLICE_ABSTRACT_DIR)/ormara_slice_slow.lib
+SLICE_CORNERS      := slow typical fast
+SLICE_ABSTRACT     := $(SLICE_ABSTRACT_DIR)/ormara_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/ormara_slice_$(corner).lib)
 
-$(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb
-	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
-	  ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) RUN_LOG_NAME_STEM=abstract
+$(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb flow/ormara_slice/abstract.tcl
+	for corner in $(SLICE_CORNERS); do \
+	  (cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
+	    ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
+	done
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)
