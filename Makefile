@@ -29,19 +29,26 @@ bench: $(SRAM_VIEWS)
 	signoff run signoff/ormara_slice.toml --only lock,design,bench
 	signoff run signoff/ormara_mc.toml --only lock,design,bench
 
-# Constraints and taps before routing: the slice on its placed DEF, the top
-# on its synthesized netlist until it is placed
-early: place-slice synth-top
-	signoff run signoff/ormara_slice.toml --early build/ormara_slice/flow/placed.def
-	signoff run signoff/ormara_mc.toml --early build/ormara_mc/synth/ormara_mc.v
+# Constraints and taps before routing, each level on the DEF that it placed.
+# The top reads the slice from the abstract of the placed slice.
+EARLY_SLICE_VIEWS = -D slice_lef=build/ormara_slice/flow/abstract/ormara_slice.lef \
+  $(foreach corner,slow typical fast,-D slice_$(corner)=build/ormara_slice/flow/abstract/ormara_slice_$(corner).lib)
 
-check-floorplan: place-slice
+early: place-slice place-top
+	signoff run signoff/ormara_slice.toml --early build/ormara_slice/flow/placed.def
+	signoff run signoff/ormara_mc.toml --early build/ormara_mc/flow/placed.def $(EARLY_SLICE_VIEWS)
+
+check-floorplan: place-slice place-top
 	$(PYTHON) scripts/check_floorplan.py --config flow/ormara_slice/config.mk \
 	  --floorplan build/ormara_slice/flow/floorplan.def \
 	  --placed build/ormara_slice/flow/placed.def \
 	  --chains build/ormara_slice/flow/results/asap7/ormara_slice/base/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --config flow/ormara_mc/config.mk \
+	  --placed build/ormara_mc/flow/placed.def \
+	  --chains build/ormara_mc/flow/results/asap7/ormara_mc/base/scan_chains.txt \
+	  --extra-lef build/ormara_slice/flow/abstract/ormara_slice.lef
 
-check: ormara_slice-flow-check eqcheck-slice check-floorplan
+check: ormara_slice-flow-check ormara_mc-flow-check eqcheck-slice check-floorplan
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -51,7 +58,7 @@ check: ormara_slice-flow-check eqcheck-slice check-floorplan
 CI_STEPS = ci-bench ci-place ci-eqcheck ci-early ci-floorplan
 
 ci-bench: bench
-ci-place: synth place-slice ormara_slice-flow-check
+ci-place: synth place-slice ormara_slice-flow-check place-top ormara_mc-flow-check
 ci-eqcheck: eqcheck-slice
 ci-early: early
 ci-floorplan: check-floorplan

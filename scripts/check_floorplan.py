@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Placed slice against its floorplan and scan targets
+# Placed slice or top against floorplan and scan targets
 # ============================================================================
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -20,6 +21,12 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 ROW_SRAM = "fakeram_256x128"
 TABLE_SRAM = "fakeram7_64x28"
+
+SLICE = "ormara_slice"
+TOP = "ormara_mc"
+TOP_SUPPLY_LAYER = "M9"
+MAX_SLICE_CHANNEL_UM = 12.0
+CORNER_CLOCK_UM = 5.0
 
 # The row SRAM's pins lie on its west edge, so each DEF orientation faces
 # them one way
@@ -83,6 +90,8 @@ def read_lef(paths):
                 master.pins[pin]["direction"] = words[1]
             elif words[0] == "USE" and pin:
                 master.pins[pin]["use"] = words[1]
+            elif words[0] == "RECT" and pin and "rect" not in master.pins[pin]:
+                master.pins[pin]["rect"] = [float(v) for v in words[1:5]]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
@@ -199,7 +208,7 @@ def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_settings(settings, layout, report, top_layer):
+def check_settings(settings, layout, report, top_layer, supply_layer=None):
     faults = []
     if settings.get("MAX_ROUTING_LAYER") != top_layer:
         faults.append("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), top_layer))
@@ -209,12 +218,19 @@ def check_settings(settings, layout, report, top_layer):
     if len(die) != 4 or any(abs(a - b) > 0.01 for a, b in zip(die, layout.die)):
         faults.append("DIE_AREA %s differs from the layout's %s" % (die, layout.die))
     limit = LAYER_ORDER.index(top_layer)
-    above = [layer for layer in layout.special_layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit]
-    above += [name for name, pin in layout.pins.items()
-              if any(LAYER_ORDER.index(layer) > limit for layer in pin["layers"] if layer in LAYER_ORDER)]
+    supply_limit = LAYER_ORDER.index(supply_layer or top_layer)
+    above = [layer for layer in layout.special_layers
+             if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > supply_limit]
+    for name, pin in layout.pins.items():
+        pin_limit = supply_limit if pin["use"] in ("POWER", "GROUND") else limit
+        if any(LAYER_ORDER.index(layer) > pin_limit for layer in pin["layers"] if layer in LAYER_ORDER):
+            above.append(name)
     if above:
         faults.append("shapes above %s: %s" % (top_layer, sorted(set(above))[:5]))
-    report.result("layers", faults, "M1 to %s, DIE_AREA as set" % top_layer)
+    detail = "signals M1 to %s" % top_layer
+    if supply_layer:
+        detail += ", supply to %s" % supply_layer
+    report.result("layers", faults, detail + ", DIE_AREA as set")
 
 
 def check_utilization(settings, layout, masters, report):
@@ -332,10 +348,131 @@ def check_pins(layout, report):
 
 
 # ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+def check_die_shape(layout, report):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    faults = []
+    if abs(width - 2 * height) > 0.01:
+        faults.append("die %.2f x %.2f um is not 2:1" % (width, height))
+    report.result("die", faults, "%.2f x %.2f um" % (width, height))
+
+
+def slice_rows(layout, masters):
+    names = [n for n, c in layout.components.items() if c["master"] == SLICE]
+    boxes = {name: layout.box(name, masters) for name in names}
+    south = sorted((n for n in names if layout.components[n]["orient"] == "N"), key=lambda n: boxes[n][0])
+    north = sorted((n for n in names if layout.components[n]["orient"] == "FS"), key=lambda n: boxes[n][0])
+    return names, boxes, south, north
+
+
+def check_slices(settings, layout, masters, report):
+    names, boxes, south, north = slice_rows(layout, masters)
+    faults = []
+    if len(names) != 8:
+        faults.append("%d slices, expected 8" % len(names))
+    others = [n for n in names if n not in south and n not in north]
+    faults += ["%s has orientation %s, expected R0 or MX" % (n, layout.components[n]["orient"]) for n in others]
+    if len(south) != 4 or len(north) != 4:
+        faults.append("%d slices in R0 and %d in MX, expected 4 and 4" % (len(south), len(north)))
+        report.result("slices", faults)
+        return
+
+    # The slice's signal pins lie on its north edge, which R0 keeps at the
+    # top and MX turns to the bottom, so both rows face the spine
+    master = masters[SLICE]
+    pin_y = [pin["rect"][1] for pin in master.pins.values() if pin["use"] == "SIGNAL" and "rect" in pin]
+    if not pin_y or min(pin_y) < master.height - 0.5:
+        faults.append("%s has signal pins off its north edge" % SLICE)
+
+    margin = float(settings.get("TOP_MARGIN_SOUTH", "0"))
+    west = float(settings.get("TOP_WEST_STRIP", "0"))
+    channel = float(settings.get("TOP_CHANNEL", "0"))
+    for name in names:
+        status = layout.components[name]["status"]
+        if status not in ("FIXED", "FIRM"):
+            faults.append("%s is %s, not fixed" % (name, status))
+    for row, expected_y in ((south, layout.die[1] + margin), (north, layout.die[3] - margin - master.height)):
+        for name in row:
+            if abs(boxes[name][1] - expected_y) > 0.05:
+                faults.append("%s stands at y %.2f, expected %.2f" % (name, boxes[name][1], expected_y))
+        if abs(boxes[row[0]][0] - layout.die[0] - west) > 0.05:
+            faults.append("%s leaves a west strip of %.2f um, not %.2f" % (row[0], boxes[row[0]][0] - layout.die[0], west))
+        for left, right in zip(row, row[1:]):
+            gap = boxes[right][0] - boxes[left][2]
+            if abs(gap - channel) > 0.05 or gap > MAX_SLICE_CHANNEL_UM:
+                faults.append("channel %s to %s is %.2f um, not %.1f" % (left, right, gap, channel))
+    for low, high in zip(south, north):
+        if abs(boxes[low][0] - boxes[high][0]) > 0.05:
+            faults.append("%s and %s are not one column" % (low, high))
+    if [slice_number(n) for n in south] != [0, 1, 2, 3] or [slice_number(n) for n in north] != [4, 5, 6, 7]:
+        faults.append("slices 0 to 3 are not the south row and 4 to 7 the north row, west to east")
+
+    spine = boxes[north[0]][1] - boxes[south[0]][3]
+    east = layout.die[2] - boxes[south[-1]][2]
+    if spine <= 0:
+        faults.append("no spine between the rows")
+    report.result("slices", faults, "south row R0, north row MX, spine %.2f um, strips %.2f and %.2f um"
+                  % (spine, boxes[south[0]][0] - layout.die[0], east))
+
+
+def slice_number(name):
+    digits = re.findall(r"\d+", name)
+    return int(digits[-1]) if digits else -1
+
+
+def check_top_pins(settings, layout, masters, report):
+    names, boxes, south, north = slice_rows(layout, masters)
+    left, bottom, right, top = layout.die
+    faults = []
+
+    def on_edge(pin, edge):
+        return {"north": abs(pin["y"] - top), "south": abs(pin["y"] - bottom),
+                "east": abs(pin["x"] - right), "west": abs(pin["x"] - left)}[edge] < 0.5
+
+    # The host pins stand over the centre channel of the north row
+    host_span = None
+    if len(north) == 4:
+        host_span = (boxes[north[1]][2], boxes[north[2]][0])
+    rules = [
+        (r"(req|resp)_", "north", host_span),
+        (r"axi_", "east", None),
+        (r"ring_", "west", None),
+        (r"(core_rst_n|test_mode|scan_en|scan_in|scan_out)", "south", (left, left + (right - left) / 4)),
+    ]
+    counts = {}
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            faults.append("%s is not placed" % name)
+            continue
+        if name == "core_clk":
+            if math.hypot(pin["x"] - left, pin["y"] - bottom) > CORNER_CLOCK_UM:
+                faults.append("core_clk at (%.2f, %.2f) is over %.0f um from the southwest corner"
+                              % (pin["x"], pin["y"], CORNER_CLOCK_UM))
+            continue
+        for pattern, edge, span in rules:
+            if re.match(pattern, name):
+                counts[edge] = counts.get(edge, 0) + 1
+                if not on_edge(pin, edge):
+                    faults.append("%s at (%.2f, %.2f) is off the %s edge" % (name, pin["x"], pin["y"], edge))
+                elif span and not span[0] - 0.01 <= pin["x"] <= span[1] + 0.01:
+                    faults.append("%s at x %.2f is outside %.2f to %.2f um" % (name, pin["x"], span[0], span[1]))
+                break
+        else:
+            faults.append("%s has no edge in the floorplan" % name)
+    report.result("pins", faults, ", ".join("%d %s" % (counts[e], e) for e in sorted(counts)) +
+                  ", core_clk at the southwest corner")
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-def check_scan(layout, masters, report, chain_file):
+def check_scan(layout, masters, report, chain_file, chain_clocks=None):
     # Net of every instance pin, and the driver of every net
     pin_net = {}
     driver = {}
@@ -401,6 +538,8 @@ def check_scan(layout, masters, report, chain_file):
                     pending.append((pin_net.get((inst, "Y")), inversions + 1))
                 elif pin == "SI":
                     found.append((inst, pin, inversions))
+                elif pin.startswith("scan_in[") and masters[master_of(inst)].kind.startswith("BLOCK"):
+                    found.append((inst, pin, inversions))
         return found
 
     for flop in flops:
@@ -408,12 +547,33 @@ def check_scan(layout, masters, report, chain_file):
         if port != "scan_en" or inversions % 2:
             faults.append("%s SE is not on scan_en" % flop)
 
-    ports = sorted(p for p in layout.pins if re.match(r"scan_in\[\d+\]$", p))
+    ports = sorted((p for p in layout.pins if re.match(r"scan_in\[\d+\]$", p)), key=lambda p: int(p[8:-1]))
     on_chain = {}
+    block_pins = set()
     summary = []
+    lengths = {}
     for port in ports:
         index = port[port.index("[") + 1:-1]
         net = pin_net.get(("PIN", port))
+
+        # A chain of a hardened block passes through it from its scan_in pin
+        # to the scan_out pin of the same number
+        entries = [(inst, pin) for inst, pin, inversions in reached(net) if pin.startswith("scan_in[")]
+        if entries:
+            inst, pin = entries[0]
+            exit_pin = "scan_out" + pin[len("scan_in"):]
+            outputs = [p for i, p, inversions in reached(pin_net.get((inst, exit_pin)))
+                       if i == "PIN" and inversions % 2 == 0]
+            if len(entries) > 1 or (inst, pin) in block_pins:
+                faults.append("chain %s enters more than one block pin" % index)
+            if "scan_out[%s]" % index not in outputs:
+                faults.append("chain %s leaves %s/%s, not for scan_out[%s]" % (index, inst, exit_pin, index))
+            if chain_clocks and index in chain_clocks:
+                faults.append("chain %s runs through %s, but the flow stitches it" % (index, inst))
+            block_pins.add((inst, pin))
+            summary.append("%s:%s" % (index, inst))
+            continue
+
         chain = []
         clocks = set()
         while net is not None:
@@ -435,7 +595,10 @@ def check_scan(layout, masters, report, chain_file):
             faults.append("chain %s does not end on scan_out[%s]" % (index, index))
         if len(clocks) != 1 or None in clocks:
             faults.append("chain %s has clocks %s" % (index, sorted(str(c) for c in clocks)))
+        elif chain_clocks is not None and chain_clocks.get(index) not in clocks:
+            faults.append("chain %s is on %s, the flow sets %s" % (index, sorted(clocks)[0], chain_clocks.get(index)))
         summary.append("%s:%d" % (index, len(chain)))
+        lengths.setdefault(sorted(str(c) for c in clocks)[0] if clocks else "", []).append(len(chain))
         if chain_file:
             expected = chain_order(chain_file, index)
             if expected != chain:
@@ -445,9 +608,10 @@ def check_scan(layout, masters, report, chain_file):
     faults += ["%s is on no chain" % f for f in missing]
     if not flops:
         faults.append("no scan flops")
-    lengths = [int(s.split(":")[1]) for s in summary]
-    if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 50):
-        faults.append("chains unbalanced: %s" % ", ".join(summary))
+    # Chains of one clock are balanced against each other
+    for clock, counts in lengths.items():
+        if max(counts) - min(counts) > max(1, max(counts) // 50):
+            faults.append("chains on %s unbalanced: %s" % (clock, counts))
     report.result("scan", faults, "%d scan flops, chains %s" % (len(flops), ", ".join(summary)))
 
 
@@ -465,34 +629,48 @@ def chain_order(path, index):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed slice to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
     parser.add_argument("--config", required=True, help="the level's config.mk")
-    parser.add_argument("--floorplan", required=True, help="DEF of the netlist entering placement")
+    parser.add_argument("--floorplan", help="DEF of the netlist entering placement, for the slice")
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--chains", help="chain order written by the stitch")
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--extra-lef", nargs="*", default=[], help="LEF of hardened blocks")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = args.lef or (glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) +
                         [os.path.join(platform, ROW_SRAM + ".lef"), os.path.join(platform, TABLE_SRAM + ".lef")])
-    masters = read_lef(lefs)
+    masters = read_lef(lefs + args.extra_lef)
     settings = read_settings(args.config)
     report = Report()
 
     try:
-        floorplan = Layout(args.floorplan)
+        floorplan = Layout(args.floorplan) if args.floorplan else None
         placed = Layout(args.placed)
     except (OSError, ValueError, AttributeError) as error:
         print("FAIL read           %s" % error)
         print("0 passed, 1 failed")
         return 1
 
-    check_settings(settings, placed, report, "M6")
-    check_utilization(settings, floorplan, masters, report)
-    check_macros(settings, placed, masters, report)
-    check_pins(placed, report)
-    check_scan(placed, masters, report, args.chains)
+    if settings.get("DESIGN_NAME") == TOP:
+        chain_clocks = {index: clock for clock, index in
+                        (entry.split(":") for entry in settings.get("SCAN_CHAINS", "").split())}
+        check_settings(settings, placed, report, "M7", TOP_SUPPLY_LAYER)
+        check_die_shape(placed, report)
+        check_slices(settings, placed, masters, report)
+        check_top_pins(settings, placed, masters, report)
+        check_scan(placed, masters, report, args.chains, chain_clocks)
+    elif floorplan is None:
+        print("FAIL read           the slice needs --floorplan")
+        print("0 passed, 1 failed")
+        return 1
+    else:
+        check_settings(settings, placed, report, "M6")
+        check_utilization(settings, floorplan, masters, report)
+        check_macros(settings, placed, masters, report)
+        check_pins(placed, report)
+        check_scan(placed, masters, report, args.chains)
 
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
