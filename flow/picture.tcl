@@ -19,15 +19,22 @@ proc save_picture {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
+
+  # A window given as x0 y0 x1 y1 in um is drawn instead of the whole die
+  set area {}
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  if {[info exists ::env(VIEW_AREA)] && $::env(VIEW_AREA) != ""} {
+    set area [list -area $::env(VIEW_AREA)]
+    set width [expr {[lindex $::env(VIEW_AREA) 2] - [lindex $::env(VIEW_AREA) 0]}]
+  }
   set resolution [expr {$width / 1000.0}]
-  save_image -resolution $resolution $::env(VIEW_IMAGE)
+  save_image {*}$area -resolution $resolution $::env(VIEW_IMAGE)
 
   # Estimated routing demand of the placement
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1
-  save_image -resolution $resolution [file rootname $::env(VIEW_IMAGE)]_rudy.png
+  save_image {*}$area -resolution $resolution [file rootname $::env(VIEW_IMAGE)]_rudy.png
 }
 
 gui::show save_picture false

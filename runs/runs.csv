@@ -5,3 +5,11 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 004,ormara_slice,global placement,22343,56.9,0.0,-2.0,4,n/a,4458.3,RTL grown; outline 116.00 x 132.84 um; colour-table macro on D1,004_slice_place.rst
 005,ormara_slice,global placement,22343,67.7,0.0,-4.3,2,n/a,4463.7,colour-table macro at the west end of the band,004_slice_place.rst
 006,ormara_mc,global placement,15972,-159.5,-555.7,8.9,238,n/a,4083.4,first top floorplan; die 653.6 x 326.8 um on the early slice abstract,006_top_place.rst
+007,ormara_slice,global placement,22288,66.7,0.0,-0.3,5,n/a,4484.4,outline 128.15 x 120.15 um (w = h + 8); channels 10.08/16.15/16.15,007_slice_place.rst
+008,ormara_slice,global placement,22288,82.0,0.0,0.2,106,n/a,4478.8,memory inputs at 70% outside; trial route on a legalized copy,007_slice_place.rst
+009,ormara_slice,global placement,22288,67.1,0.0,-6.5,43,n/a,4447.2,SRAM row flipped (read data at the channel tops); channel tops blocked,007_slice_place.rst
+010,ormara_mc,global placement,16095,108.4,0.0,7.4,59,n/a,4091.0,die 602.6 x 301.3 um with 20/40 um strips; host pins over 50 um,010_top_place.rst
+011,ormara_mc,global placement,16095,91.0,0.0,9.8,18,n/a,4087.7,host pins within the centre channel on M3/M5/M7; trial route legalized,010_top_place.rst
+012,ormara_mc,global placement,16095,-46.0,-1400.1,7.2,8,n/a,4090.1,placement density 0.3; abstract of run 009,010_top_place.rst
+013,ormara_mc,global placement,16095,-11.1,-11.1,10.8,3,n/a,4090.4,soft blockage where the host wires turn into the spine,010_top_place.rst
+014,ormara_mc,global placement,16095,102.1,0.0,10.5,1,n/a,4086.9,slice abstract at three corners; fast view for hold,010_top_place.rst
