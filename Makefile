@@ -93,3 +93,37 @@ signoff: place-slice place-top
 .PHONY: xcheck
 xcheck:
 	bash tools/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts
+# ----------------------------------------------------------------------------
+
+# Each reads the sign-off command's outputs of both levels, so it runs after
+# both whole sign-off runs
+SIGNOFF_SLICE = build/signoff/ormara_slice
+SIGNOFF_TOP   = build/signoff/ormara_mc
+
+.PHONY: scan-shift vt-share clock-window flat-timing ir-sum own-checks
+scan-shift: scan-shift-slice scan-shift-top
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py --top ormara_mc --macro fakeram_256x128 --macro fakeram7_64x28 \
+	  $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_SLICE)/layout/final.v
+
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_SRAM_LIBS="$(SRAM_VIEWS)" \
+  FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v \
+  FLAT_TOP_SPEF_SLOW=$(SIGNOFF_TOP)/parasitics/SS.spef FLAT_TOP_SPEF_FAST=$(SIGNOFF_TOP)/parasitics/FF.spef \
+  FLAT_SLICE_SPEF_SLOW=$(SIGNOFF_SLICE)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(SIGNOFF_SLICE)/parasitics/FF.spef
+
+clock-window: $(SRAM_VIEWS)
+	$(FLAT_ENV) bash scripts/flat_scenes.sh scripts/clock_window.tcl build/checks/flat $(LAYOUT_EXE) -threads 2
+
+flat-timing: $(SRAM_VIEWS)
+	$(FLAT_ENV) bash scripts/flat_scenes.sh scripts/flat_timing.tcl build/checks/flat $(LAYOUT_EXE) -threads 2
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --slice-report $(SIGNOFF_SLICE)/report.json \
+	  --top-report $(SIGNOFF_TOP)/report.json --top-ir $(SIGNOFF_TOP)/ir \
+	  --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
+
+own-checks: scan-shift vt-share clock-window flat-timing ir-sum
