@@ -13,3 +13,4 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 012,ormara_mc,global placement,16095,-46.0,-1400.1,7.2,8,n/a,4090.1,placement density 0.3; abstract of run 009,010_top_place.rst
 013,ormara_mc,global placement,16095,-11.1,-11.1,10.8,3,n/a,4090.4,soft blockage where the host wires turn into the spine,010_top_place.rst
 014,ormara_mc,global placement,16095,102.1,0.0,10.5,1,n/a,4086.9,slice abstract at three corners; fast view for hold,010_top_place.rst
+015,ormara_slice,global route,22288,54.0,0.0,10.1,61,n/a,5090.8,clock tree of SLVT buffers (insertion 242.1 ps and skew 58.3 ps at global route),015_slice_groute.rst
