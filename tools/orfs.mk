@@ -42,6 +42,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   NUM_CORES=$$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
   SDC_FILE=$$($(1)_SDC) \
+  FLOW_SDC=$$($(1)_SDC) \
   SRAM_VIEW_DIR=$$(SRAM_VIEW_DIR) \
   DONT_USE_CELLS='$$(LAYOUT_DONT_USE)'
 
@@ -58,6 +59,7 @@ $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
 	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$(1)/config.mk flow/scan_swap.tcl)
 	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl)
 	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
+	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl)
 
 # Views for the checks that read DEF and Verilog
 $(CURDIR)/build/$(1)/flow/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -130,6 +132,18 @@ outline-slice: ormara_slice-inputs
 
 $(ormara_slice_RESULTS)/3_3_place_gp.odb: ormara_slice-inputs
 	$(ormara_slice_ORFS) $@
+
+# Clock tree and global route of the slice, each with its review
+.PHONY: cts-slice groute-slice
+cts-slice: ormara_slice-inputs
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/4_1_cts.odb
+	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=4_1_cts RUN_LOG_NAME_STEM=cts_review
+
+groute-slice: cts-slice
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/5_1_grt.odb
+	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=5_1_grt RUN_LOG_NAME_STEM=grt_review
 
 # Early abstract of the placed slice for the top's floorplan, one session a
 # corner
