@@ -34,10 +34,13 @@ one to six tracks in a GCell:
 
 Run 011 places those pins within the channel's own 9 um, on M3, M5 and
 M7, so that their wires run down the channel.
+On the trial route of run 010 this read 93 overflowing GCells, most of
+them on M7 beside the foot of the channel, where repair buffers still lay
+over the slices; on the legalized copy it reads 18.
 Two further changes were tried there and dropped.
-A soft blockage over the whole channel moved the port registers away
-from their pins (setup -193.6 ps, 193 overflowing GCells), and dropping
-the port buffers left the gated AXI4 valids 30 ps short.
+A soft blockage over the whole channel crowded the 164 port buffers at
+its head beside the pins (193 overflowing GCells), and dropping the port
+buffers as well still left 180 and put the gated AXI4 valids 30 ps short.
 
 The legalized trial route of run 011 then overflowed only in the spine
 centre, where the steering and landing buffers stood at 46% density in
@@ -114,7 +117,7 @@ with their logic depth in cells other than buffers.
    Start                            End                         Slack (ps)   Depth  Cause
    ===============================  ==========================  ===========  =====  ===========================
    core_rst_n                       u_axi_manager.wberr_line    -46.0 (012)  10     reset through the test-mode
-                                                                +304.4 (014)        bypass and the gated bready
+                                                                +304.4 (014)        bypass and port_enable
    u_axi_manager.u_read_chain       the same register           -11.1 (013)  7      AO32x1 driving 29 fF with a
    .stage_ready[1]                                                                  461 ps slew
    u_reset_tree.clear_done          axi_arvalid                 +102.1 (014) 2      one flag for the north and
@@ -123,14 +126,16 @@ with their logic depth in cells other than buffers.
 
 The first path starts at the southwest pin, reaches the reset synchronizer
 in the spine after about 460 ps of wire and then passes the bypass mux,
-the port-enable gate, the gated B-channel ready and the write-back error
-capture of the AXI4 manager before it ends on wberr_line.
+the port_enable gate, the ring-access refusal of config_regs and the
+clear-on-read of the write-back error register before it ends on the
+capture enable of wberr_line.
 It exists only with test_mode high, where the SDC bounds it to one core
 period.
-Its slack swings with the placement because the reset net is the widest
-in the top, so it needs an RTL change rather than a floorplan one: the
-AXI4 manager should take its internal handshakes from the ungated ready,
-so that the asynchronous reset gates only the pins.
+Its slack swings with the placement, so it needs an RTL change rather
+than a floorplan one: config_regs should refuse ring accesses on the
+registered reset and clear-done state instead of port_enable, which
+carries the asynchronous reset for the pins, so that the path starts at
+a register.
 
 The second path is a weak cell that global placement leaves unsized and
 the repair after placement takes up.
