@@ -97,15 +97,45 @@ the compare register follow at +56.9 ps.
 
 .. image:: img/015_slice_groute_rudy.png
 
-4. Not met and not run
+4. Detailed route
+=================
+
+To see whether the overflow of the global route is real, the flow's
+detailed-route stage was run once on this result, outside the make rules.
+It finished with no violation, and the wiring check found no fault, as
+the lines below show.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 342823 um.
+   [INFO DRT-9905] check_wiring: 0 faults.
+
+With parasitics extracted by the platform's rules the figures are those
+in the table below, before any repair after routing.
+
+.. table:: Slice after the detailed route, extracted
+
+   ==============================  =============
+   Figure                          Value
+   ==============================  =============
+   Setup WNS, slow (ps)            +128.8
+   Hold WNS, fast (ps)             -27.2
+   Insertion delay (ps)            145.2
+   Skew (ps)                       42.6
+   ==============================  =============
+
+The global route's estimate of the clock wires is therefore pessimistic,
+and hold is left to a repair after routing.
+
+5. Not met and not run
 ======================
 
-The global route still exceeds its capacity at 53 GCell edges by one or
-two tracks each, in the places that the trial route of run 009 showed, so
-detailed routing has to clear them.
-The skew at global route (58.3 ps) lies within 2 ps of the plan's limit,
-so routing the clock on other layers or a tree that is rebalanced after
-routing may still push it over.
+The global route still exceeds its adjusted capacity at 53 GCell edges
+by one or two tracks each, in the places that the trial route of run 009
+showed, although the detailed route cleared them.
+The skew at global route (58.3 ps) lies within 2 ps of the plan's limit.
 Re-stitching the chains after the tree by clock leaf, which would spare
 most of the hold buffers, was not tried.
-Detailed routing, extraction and sign-off timing were not run.
+Hold repair after routing and sign-off timing were not run, and the
+detailed route is not yet a stage of the make rules.
