@@ -173,5 +173,5 @@ so the target of no overflow is not met.
 The remaining demand is the 128-bit write data and the read data of four
 ways that the RTL sends to SRAMs in three channels, and the M3 tracks of
 the channels that carry them to the band.
-Clock tree, detailed placement and routing were not run, so there is no
-DRC count, and all slack rests on ideal clocks.
+Run 015 takes this placement through the clock tree and global route,
+and a detailed route of it finished with no violation.
