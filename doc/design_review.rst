@@ -117,7 +117,8 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - serious
      - West and east logic strips widen the spine to about 45 um.
        Write-backs and fill requests run in registered merge chains.
-     - top placement and global route (overflow, congestion map)
+     - top placement and trial route, runs 010 to 014 (overflow 1
+       in run 014); global route of the top is still open
    * - B2
      - Top registers at the slice-pin depth clock about 200 ps before
        slice registers, against the 100 ps skew limit.
@@ -125,6 +126,7 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - One arrival window for every sink of both levels (470 to 560 ps
        at the slow corner).
      - flat insertion-delay and skew script at each corner and mode
+       (make clock-window); it needs the top's clock tree, still open
    * - B3
      - Four queue entries just cover a four-cycle credit loop, so a
        spine repeater stops one slice from taking one lookup per cycle.
@@ -139,14 +141,15 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - Starting utilization is defined as standard-cell area over the
        core less the macros. The macro-inclusive figure is reported
        beside it.
-     - floorplan check in CI
+     - floorplan check in CI (53.88% in run 009)
    * - B5
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge for both
        sizes, so the 64x28 counts about 2.3 mW against 0.4 mW.
      - moderate
      - Run-time copies of the SRAM views with timing unchanged and power
        set to the estimates.
-     - SRAM view script and its own check; IR runs
+     - SRAM view script and its own check, seen to fail on the kit's
+       views; IR runs still open
 
 2. Second reading
 =================
