@@ -1,6 +1,6 @@
 # ============================================================================
 # report_cts.tcl
-# Clock tree, slack and routing after CTS
+# Clock tree, slack and routing review of a stage
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,9 +18,14 @@ file mkdir $out
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The final stage reads the extracted SPEF at each corner in turn
 set_propagated_clock [all_clocks]
 if {$stage == "4_1_cts"} {
   estimate_parasitics -placement
+} elseif {$stage == "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 } else {
   estimate_parasitics -global_routing
 }

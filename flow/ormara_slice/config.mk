@@ -56,3 +56,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The global route overestimates the clock wires, so hold is repaired again
+# on the extracted wires after routing, and the new buffers are routed in
+# the same stage. The stage erases HOLD_SLACK_MARGIN, so its margin has a
+# name of its own.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = 10
