@@ -60,6 +60,7 @@ $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
 	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl)
 	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
 	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl)
+	$$(call restage,$$($(1)_RESULTS)/5_2_route.odb,flow/route_repair.tcl)
 
 # Views for the checks that read DEF and Verilog
 $(CURDIR)/build/$(1)/flow/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -144,6 +145,31 @@ groute-slice: cts-slice
 	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/5_1_grt.odb
 	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
 	  REVIEW_STAGE=5_1_grt RUN_LOG_NAME_STEM=grt_review
+
+# Detailed route with hold repair after it, then fill cells, the final
+# report and the GDS merge. The sign-off reads the copies in SLICE_FINAL.
+SLICE_FINAL := $(CURDIR)/build/ormara_slice/final
+
+.PHONY: route-slice final-slice
+route-slice: groute-slice
+	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/5_2_route.odb
+
+final-slice: route-slice
+	$(ormara_slice_ORFS) finish
+	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
+	mkdir -p $(SLICE_FINAL)
+	for kind in odb def v sdc spef gds; do \
+	  cp $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || exit 1; \
+	done
+	$(MAKE) --no-print-directory $(SLICE_FINAL)/ormara_slice.png
+
+$(SLICE_FINAL)/ormara_slice.png: $(SLICE_FINAL)/ormara_slice.def
+	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
+	  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
 
 # Early abstract of the placed slice for the top's floorplan, one session a
 # corner
