@@ -503,9 +503,12 @@ module fill_flush_buffer
 
     // Line data
     always_comb begin
-      fill_line = fill_data;
-      if (info.op == OP_UPDATE) begin
-        fill_line[info.word*ENTRY_W +: ENTRY_W] = value;
+      for (int word = 0; word < LINE_W / ENTRY_W; word++) begin
+        if (info.op == OP_UPDATE && info.word == 2'(word)) begin
+          fill_line[word*ENTRY_W +: ENTRY_W] = value;
+        end else begin
+          fill_line[word*ENTRY_W +: ENTRY_W] = fill_data[word*ENTRY_W +: ENTRY_W];
+        end
       end
     end
 

@@ -112,9 +112,15 @@ module map_data
     response.entry   = data_q.from_line ? line_entry : data_q.value;
   end
 
+  // Word merge, one select per word
   always_comb begin
-    merge_line = line;
-    merge_line[data_q.word*ENTRY_W +: ENTRY_W] = data_q.value;
+    for (int word = 0; word < LINE_W / ENTRY_W; word++) begin
+      if (data_q.word == 2'(word)) begin
+        merge_line[word*ENTRY_W +: ENTRY_W] = data_q.value;
+      end else begin
+        merge_line[word*ENTRY_W +: ENTRY_W] = line[word*ENTRY_W +: ENTRY_W];
+      end
+    end
   end
 
   assign response_valid = data_valid & data_q.answer;
