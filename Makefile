@@ -24,10 +24,13 @@ model:
 # Checks
 # ----------------------------------------------------------------------------
 
-# Locked limits, design files and the testbench at both levels
+# Locked limits, design files, the testbench and its mutants at both levels
+# The mutant check reruns the bench for each mutant, so it gets most cores
+SIGNOFF_CORES ?= 12
+
 bench: $(SRAM_VIEWS)
-	signoff run signoff/ormara_slice.toml --only lock,design,bench
-	signoff run signoff/ormara_mc.toml --only lock,design,bench
+	signoff run signoff/ormara_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/ormara_mc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
 
 # Constraints and taps before routing, each level on the DEF that it placed.
 # The top reads the slice from the abstract of the placed slice.
