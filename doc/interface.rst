@@ -421,6 +421,10 @@ Where the new set has no free way, the install evicts a victim as a miss
 does, and a dirty victim is written back from the reserved entry.
 The engine reports its walk done only when every move has installed and
 every victim and release write-back has its write response.
+Requests outrank moves, so a function's migration takes as long as the
+traffic leaves slots for its moves, and no bound on it is given.
+A miss whose victim is dirty holds two buffer entries, one for the fill
+and one for the write-back, each with its own AXI4 ID.
 
 5.4 Release
 -----------

@@ -86,7 +86,9 @@ The models have two entries and leave that condition out.
 2.4 Decisions taken in the models
 ---------------------------------
 
-The models needed the following decisions, which the RTL must follow.
+The models needed the following decisions.
+The RTL follows each of them except the first, where it keeps the
+victim in an entry of its own.
 
 1. A miss uses one buffer entry for its fill and for its dirty victim's
    write-back.
@@ -94,6 +96,11 @@ The models needed the following decisions, which the RTL must follow.
    after memory has taken the write-back data.
    The entry retires once the fill has installed and the write response
    has arrived, and its two address matches hold until then.
+   The RTL instead gives the dirty victim a second entry, with its own
+   AXI4 ID, so the fill request need not wait for the write-back.
+   Both entries keep their address matches until they retire, which
+   gives the same ordering at the cost of one entry, and the models
+   do not check that form.
 2. A squash returns every younger operation in flight to its source:
    queued requests to the input queue, installs and moves to their
    buffer entry or engine, row writes to their set lock and the table

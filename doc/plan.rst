@@ -104,9 +104,12 @@ tag in the row.
 A clean victim is then no longer found by any later request, so an
 update to it misses and fills the line again instead of writing a way
 that the fill will overwrite.
-A dirty victim's line is read into the entry in the miss's data slot and
-written back, and its address match holds every later request to it
-until the write response arrives.
+A dirty victim's line is read into a second buffer entry of its own in
+the miss's data slot and written back under that entry's AXI4 ID, and
+its address match holds every later request to it until the write
+response arrives.
+A miss with a dirty victim therefore holds two entries until its
+write-back retires.
 When the fill returns, the install reads the row, writes tag and line,
 and answers the entry's own request before any request that waited on
 the entry's match.
