@@ -1,0 +1,20 @@
+name,figure,value
+ormara_slice,bench_cycles,9565
+ormara_slice,bench_hit_latency_cycles,10
+ormara_slice,bench_lookups_per_kcycle,1000
+ormara_slice,bench_single_slice_lookups_per_kcycle,1000
+ormara_slice,bench_workload_window_end_ns,7578
+ormara_slice,bench_workload_window_start_ns,2578
+ormara_slice,cell_area_um2,5077.51
+ormara_slice,core_area_um2,14864.6
+ormara_slice,die_area_um2,15397.2
+ormara_slice,excepted_endpoints,8
+ormara_slice,exceptions,5
+ormara_slice,hold_slack_ns,0.009931
+ormara_slice,multicycles,15
+ormara_slice,period_ns,1.25
+ormara_slice,power_mw,19.1392
+ormara_slice,setup_slack_ns,0.093593
+ormara_slice,synth_cells,22282
+ormara_slice,timed_endpoints,27904
+ormara_slice,wire_length_um,344025
