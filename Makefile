@@ -82,12 +82,14 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Runs the whole sign-off at both levels on what the flow has built. The
-# stages after global placement are not in the flow yet, so the layout,
-# timing and deck checks fail until they are.
-signoff: place-slice place-top
-	signoff run signoff/ormara_slice.toml
-	signoff run signoff/ormara_mc.toml
+# Runs the whole sign-off at both levels on what the flow has built, then
+# the own checks. The slice is taken to its final GDS; the top stops at
+# global placement, so its layout, timing and deck checks fail until its
+# later stages are in the flow.
+signoff: final-slice place-top
+	signoff run signoff/ormara_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ormara_mc.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
