@@ -207,7 +207,55 @@ Its open item has since been dropped.
 The project had no recorded sign-off figures for the slice until the
 second run wrote them.
 
-5. Not met and not checked
+5. Third sign-off run
+=====================
+
+The RTL comparison pairs the buffer's in_flight, engine and waiting
+flags in reverse slot order, because the slots past the buffer depth
+are continuous assignments in the same arrays.
+With those three arrays listed as moved registers in the slice's
+sign-off configuration, so that they and their fan-out rest on the
+comparison's random runs, a run of the rtl check alone passed 6 of 6.
+The equivalence proof of the final netlist against the RTL already
+passed, so no layout was redone.
+A third whole run on the same layout then signed the slice off, in
+10 min 37 s on 10 cores.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 98 s
+   PASS  routing      6 of 6 items passed, 393 s
+   PASS  rtl          6 of 6 items passed, 394 s
+   PASS  drc          3 of 3 items passed, 477 s
+   PASS  ir           2 of 2 items passed, 570 s
+   PASS  mutants      2 of 2 items passed, 632 s
+   SIGNOFF PASS ormara_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+Its main figures are given in the table below.
+
+.. table:: Slice sign-off figures, third run
+
+   ==========================  ===========
+   Figure                      Value
+   ==========================  ===========
+   Setup slack, SS             +93.6 ps
+   Hold slack, FF              +9.9 ps
+   Clock latency (mean)        188.2 ps
+   Clock skew                  38.4 ps
+   Clock-pin slew, typical     34.7 ps
+   Static IR drop              0.294%
+   Power                       19.14 mW
+   Router and DRC violations   0
+   utilisation_pct             82.5%
+   ==========================  ===========
+
+A cleaner form, the registers in arrays of the buffer depth alone with
+the padded slots as a separate combinational view, would let the
+comparison pair them by name, and is left for the next change of the
+slice RTL.
+
+6. Not met and not checked
 ==========================
 
 No metal density fill is inserted (the platform gives no fill rules), and

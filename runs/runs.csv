@@ -15,3 +15,4 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 014,ormara_mc,global placement,16095,102.1,0.0,10.5,1,n/a,4086.9,slice abstract at three corners; fast view for hold,010_top_place.rst
 015,ormara_slice,global route,22288,54.0,0.0,10.1,61,n/a,5090.8,clock tree of SLVT buffers (insertion 242.1 ps and skew 58.3 ps at global route),015_slice_groute.rst
 016,ormara_slice,detailed route,22288,93.6,0.0,9.9,61,0,5077.5,hold repaired after routing on extracted wires (1250 buffers); sign-off figures at SS and FF; overflow of the global route,016_slice_route.rst
+017,ormara_slice,sign-off,22288,93.6,0.0,9.9,61,0,5077.5,third sign-off run with the buffer's flag arrays listed as moved registers: SIGNOFF PASS,016_slice_route.rst
