@@ -16,26 +16,41 @@ SRAM_VIEWS     := $(SRAM_VIEW_DIR)/fakeram_256x128.lib $(SRAM_VIEW_DIR)/fakeram7
 # it. DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# $(1) result of the stage, $(2) hooks of the stage
-restage = @if [ -f $(1) ]; then for hook in $(2); do \
-  if [ $$hook -nt $(1) ]; then echo "restage: $$hook changed"; rm -f $(1); break; fi; done; fi
+# The tree builder's skew limit, which counts a reserve for routing
+LAYOUT_CTS_LIMITS = -max_skew 45
+
+# Routing layers of the top's hand-built clock trunk
+TRUNK_ROUTING_TCL = $(CURDIR)/tools/trunk_routing.tcl
+
+# $(1) result of the stage, $(2) hooks of the stage. The digest of the
+# hooks' content is kept beside the result, and the result is removed when
+# the digest changes, so that a stage follows content and not file dates.
+restage = @digest=$$(cat $(2) | sha256sum | cut -c1-16); \
+  if [ -f $(1) ] && [ "$$(cat $(1).hooks 2>/dev/null)" != "$$digest" ]; then \
+    echo "restage: hooks of $(notdir $(1)) changed"; rm -f $(1); fi; \
+  mkdir -p $(dir $(1)); echo $$digest > $(1).hooks
 
 # ----------------------------------------------------------------------------
 # One level's flow
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) netlist, $(3) constraints
+# $(1) name of the run, $(2) netlist, $(3) constraints, $(4) design (the
+# name of the run unless given), $(5) work folder under build/DESIGN (flow
+# unless given), $(6) further flow variables
 define layout_level
-$(1)_WORK    := $(CURDIR)/build/$(1)/flow
-$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_DESIGN  := $(or $(4),$(1))
+$(1)_WORK    := $(CURDIR)/build/$$($(1)_DESIGN)/$(or $(5),flow)
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$$($(1)_DESIGN)/base
+$(1)_LOGS    := $$($(1)_WORK)/logs/asap7/$$($(1)_DESIGN)/base
 $(1)_NETLIST := $(2)
 $(1)_SDC     := $(3)
 
-# The synthesized netlist and SDC enter as 1_2_yosys.v and .sdc. The flow's
-# own synthesis files are dated before them, so that it skips synthesis and
-# still reruns every later stage when either input changes.
+# The synthesized netlist and SDC enter as 1_2_yosys.v and .sdc, copied only
+# when their content differs. The flow's own synthesis files are dated
+# before them, so that it skips synthesis and still reruns every later
+# stage when either input changes.
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$$($(1)_DESIGN)/config.mk \
   WORK_HOME=$$($(1)_WORK) \
   FLOW_HOME=$$(FLOW_HOME) \
   OPENROAD_EXE=$$(LAYOUT_EXE) \
@@ -44,30 +59,34 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   SDC_FILE=$$($(1)_SDC) \
   FLOW_SDC=$$($(1)_SDC) \
   SRAM_VIEW_DIR=$$(SRAM_VIEW_DIR) \
-  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)'
+  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+  CTS_LIMITS='$$(LAYOUT_CTS_LIMITS)' \
+  TRUNK_ROUTING_TCL=$$(TRUNK_ROUTING_TCL) $(6)
 
 $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil &: $$($(1)_NETLIST) $$($(1)_SDC)
-	mkdir -p $$(@D)
-	cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v
-	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
-	touch $$(@D)/clock_period.txt $$(@D)/1_1_yosys_canonicalize.rtlil
-	touch $$(@D)/1_2_yosys.v $$(@D)/1_2_yosys.sdc
+	@mkdir -p $$(@D)
+	@if cmp -s $$($(1)_NETLIST) $$(@D)/1_2_yosys.v && cmp -s $$($(1)_SDC) $$(@D)/1_2_yosys.sdc; then true; else \
+	  echo "layout: new netlist or constraints for $(1)"; \
+	  cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v && cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc && \
+	  touch $$(@D)/clock_period.txt $$(@D)/1_1_yosys_canonicalize.rtlil && \
+	  touch $$(@D)/1_2_yosys.v $$(@D)/1_2_yosys.sdc; fi
 
 # The flow does not track its hooks, so the result of a stage whose hook
 # changed is removed, and that stage and the later ones run again.
 $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
-	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$(1)/config.mk flow/scan_swap.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$$($(1)_DESIGN)/config.mk flow/scan_swap.tcl)
 	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl)
 	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
-	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl)
+	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl $$(wildcard flow/$$($(1)_DESIGN)/clock_*.tcl))
 	$$(call restage,$$($(1)_RESULTS)/5_2_route.odb,flow/route_repair.tcl)
+	$$(call restage,$$($(1)_RESULTS)/6_final.odb,flow/$$($(1)_DESIGN)/config.mk $$(wildcard flow/$$($(1)_DESIGN)/layer_*.tcl))
 
 # Views for the checks that read DEF and Verilog
-$(CURDIR)/build/$(1)/flow/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
+$$($(1)_WORK)/placed.def: $$($(1)_RESULTS)/3_3_place_gp.odb
 	cd $$($(1)_WORK) && $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	  VIEW_DB=$$< VIEW_DEF=$$@ VIEW_NETLIST=$(CURDIR)/build/$(1)/flow/placed.v
+	  VIEW_DB=$$< VIEW_DEF=$$@ VIEW_NETLIST=$$($(1)_WORK)/placed.v
 
-$(CURDIR)/build/$(1)/flow/floorplan.def: $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_WORK)/floorplan.def: $$($(1)_RESULTS)/2_floorplan.odb
 	cd $$($(1)_WORK) && $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_DB=$$< VIEW_DEF=$$@
 
 $(1)-review: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -76,7 +95,7 @@ $(1)-review: $$($(1)_RESULTS)/3_3_place_gp.odb
 # Stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply, in any stage's log or report
 $(1)-flow-check: $(1)-review
-	@logs="$$($(1)_WORK)/logs/asap7/$(1)/base/*.log $$($(1)_WORK)/reports/asap7/$(1)/base/place_review/check_setup.rpt"; \
+	@logs="$$($(1)_LOGS)/*.log $$($(1)_WORK)/reports/asap7/$$($(1)_DESIGN)/base/place_review/check_setup.rpt"; \
 	status=0; \
 	check() { if grep -H -E "$$$$2" $$$$logs | head -5 | grep .; then echo "flow check: $$$$1"; status=1; fi; }; \
 	check "unconstrained endpoint" '$$(FLOW_UNCONSTRAINED)'; \
@@ -84,12 +103,12 @@ $(1)-flow-check: $(1)-review
 	check "illegal macro" '$$(FLOW_ILLEGAL_MACRO)'; \
 	check "unconnected supply" '$$(FLOW_SUPPLY)'; \
 	for net in VDD VSS; do \
-	  grep -q "All shapes on net $$$$net are connected" $$($(1)_WORK)/logs/asap7/$(1)/base/2_4_floorplan_pdn.log \
+	  grep -q "All shapes on net $$$$net are connected" $$($(1)_LOGS)/2_4_floorplan_pdn.log \
 	    || { echo "flow check: supply $$$$net not shown connected"; status=1; }; \
 	done; \
 	test $$$$status -eq 0 && echo "flow check: $(1) clean"; exit $$$$status
 
-$(CURDIR)/build/$(1)/flow/placed.png: $(CURDIR)/build/$(1)/flow/placed.def
+$$($(1)_WORK)/placed.png: $$($(1)_WORK)/placed.def
 	QT_QPA_PLATFORM=offscreen VIEW_DEF=$$< VIEW_IMAGE=$$@ \
 	  TECH_LEF=$$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  CELL_LEFS="$$(wildcard $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -160,8 +179,10 @@ final-slice: route-slice
 	  REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
 	mkdir -p $(SLICE_FINAL)
 	for kind in odb def v sdc spef gds; do \
-	  cp $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || exit 1; \
+	  cmp -s $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || \
+	    cp $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || exit 1; \
 	done
+	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/ormara_slice.png
 
 $(SLICE_FINAL)/ormara_slice.png: $(SLICE_FINAL)/ormara_slice.def
@@ -181,8 +202,25 @@ SLICE_ABSTRACT     := $(SLICE_ABSTRACT_DIR)/ormara_slice.lef \
 $(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb flow/ormara_slice/abstract.tcl
 	for corner in $(SLICE_CORNERS); do \
 	  (cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
-	    ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
+	    ABSTRACT_DB=$(ormara_slice_RESULTS)/3_3_place_gp.odb ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
 	done
+
+# Views of the routed slice for the top, from its final database and
+# extracted wires, one session a corner, with the clock insertion inside
+# the slice that the top's tree balances against
+SLICE_VIEWS := $(SLICE_FINAL)/ormara_slice.lef $(SLICE_FINAL)/clock_insertion_slow.txt \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/ormara_slice_$(corner).lib)
+
+$(SLICE_VIEWS) &: $(SLICE_FINAL)/ormara_slice.odb $(SLICE_FINAL)/ormara_slice.spef flow/ormara_slice/abstract.tcl
+	for corner in $(SLICE_CORNERS); do \
+	  (cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
+	    ABSTRACT_DB=$(SLICE_FINAL)/ormara_slice.odb ABSTRACT_SPEF=$(SLICE_FINAL)/ormara_slice.spef \
+	    ABSTRACT_DIR=$(SLICE_FINAL) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
+	done
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)
@@ -203,3 +241,51 @@ $(eval $(call layout_level,ormara_mc,$(TOP_NETLIST),$(TOP_SDC)))
 place-top: $(SLICE_ABSTRACT) ormara_mc-inputs
 	$(ormara_mc_ORFS) $(ormara_mc_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory $(CURDIR)/build/ormara_mc/flow/placed.def
+
+# ----------------------------------------------------------------------------
+# Top on the routed slice
+# ----------------------------------------------------------------------------
+
+# The same flow in a folder of its own, on the views of the routed slice,
+# from the floorplan through the clock tree, routing and the GDS. The
+# placement above, on the placed slice's abstract, stays for the quick
+# checks.
+$(eval $(call layout_level,ormara_mc_routed,$(TOP_NETLIST),$(TOP_SDC),ormara_mc,routed,SLICE_VIEW_DIR=$(SLICE_FINAL)))
+
+TOP_FINAL := $(CURDIR)/build/ormara_mc/final
+
+.PHONY: place-top-routed cts-top groute-top route-top final-top
+place-top-routed: $(SLICE_VIEWS) ormara_mc_routed-inputs
+	$(ormara_mc_routed_ORFS) $(ormara_mc_routed_RESULTS)/3_3_place_gp.odb
+
+cts-top: place-top-routed
+	$(ormara_mc_routed_ORFS) $(ormara_mc_routed_RESULTS)/4_1_cts.odb
+	cd $(ormara_mc_routed_WORK) && $(ormara_mc_routed_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=4_1_cts RUN_LOG_NAME_STEM=cts_review
+
+groute-top: cts-top
+	$(ormara_mc_routed_ORFS) $(ormara_mc_routed_RESULTS)/5_1_grt.odb
+	cd $(ormara_mc_routed_WORK) && $(ormara_mc_routed_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=5_1_grt RUN_LOG_NAME_STEM=grt_review
+
+route-top: groute-top
+	$(ormara_mc_routed_ORFS) $(ormara_mc_routed_RESULTS)/5_2_route.odb
+
+final-top: route-top
+	$(ormara_mc_routed_ORFS) finish
+	cd $(ormara_mc_routed_WORK) && $(ormara_mc_routed_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
+	  REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
+	mkdir -p $(TOP_FINAL)
+	for kind in odb def v sdc spef gds; do \
+	  cmp -s $(ormara_mc_routed_RESULTS)/6_final.$$kind $(TOP_FINAL)/ormara_mc.$$kind || \
+	    cp $(ormara_mc_routed_RESULTS)/6_final.$$kind $(TOP_FINAL)/ormara_mc.$$kind || exit 1; \
+	done
+	$(MAKE) --no-print-directory $(TOP_FINAL)/ormara_mc.png
+
+$(TOP_FINAL)/ormara_mc.png: $(TOP_FINAL)/ormara_mc.def
+	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	    $(SLICE_FINAL)/ormara_slice.lef" \
+	  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl

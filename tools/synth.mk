@@ -10,15 +10,11 @@ SYNTH_THREADS ?= 4
 SLICE_SYNTH_DIR := build/ormara_slice/synth
 TOP_SYNTH_DIR   := build/ormara_mc/synth
 
-# The slow Liberty of the laid-out slice, once the slice has one
-SLICE_SLOW_LIB ?= build/ormara_slice/final/ormara_slice_slow.lib
-
 # Sources in the order of the design files
 synth_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 SLICE_SOURCES = $(call synth_design_files,designs/ormara_slice.json)
 TOP_SOURCES   = $(call synth_design_files,designs/ormara_mc.json)
-TOP_BOX_LIBS  = $(wildcard $(SLICE_SLOW_LIB))
 
 .PHONY: synth-slice synth-top synth-inputs
 
@@ -56,7 +52,7 @@ $(SLICE_SYNTH_DIR)/inputs.sha256: synth-inputs | $(SRAM_VIEWS)
 $(TOP_SYNTH_DIR)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@{ gatesyn --version; sha256sum designs/ormara_mc.json $(TOP_SOURCES) tools/synth.tcl \
-	  constraints/ormara_mc.sdc /opt/signoff/sdc.tcl $(TOP_BOX_LIBS); } > $@.new
+	  constraints/ormara_mc.sdc /opt/signoff/sdc.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
@@ -73,7 +69,7 @@ $(SLICE_SYNTH_DIR)/ormara_slice.v: $(SLICE_SYNTH_DIR)/inputs.sha256
 $(TOP_SYNTH_DIR)/ormara_mc.v: $(TOP_SYNTH_DIR)/inputs.sha256
 	rm -rf $(@D)/stages
 	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl ormara_mc $(@D) \
-	  $(addprefix lib=,$(TOP_BOX_LIBS)) $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
+	  $(TOP_SOURCES) > $(@D)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/vt_mix.txt
 
