@@ -62,3 +62,45 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY = 0.30
 export SCAN_CHAINS   = core_clk:16 core_clk:17 ring_clk:18
 export SCAN_ORIGIN_X = 20.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk from the southwest corner and the H-tree to the slice pins are
+# built by script ahead of the tree builder, which then makes the tree of
+# the top's own registers from a tap at the centre and the ring clock's
+# tree. Buffers stand at most 75 um apart on the trunk. The builder's skew
+# limit is the slice's. TRUNK_ROUTING_TCL, from the layout make include,
+# keeps the trunk and H-tree on M6 and M7.
+export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/ormara_mc/clock_trunk.tcl
+export TOP_CLOCK_BUFFER  = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_SPACING = 75
+export TOP_CTS_ARGS      = -sink_clustering_enable -repair_clock_nets $(CTS_LIMITS) \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# After the tree, a chain of buffers centres the top's registers' window on
+# the slices' (within 10 ps, at most 16 buffers), then timing is repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/ormara_mc/clock_balance.tcl
+export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_SL
+export TOP_BALANCE_TOLERANCE  = 10
+export TOP_BALANCE_LIMIT      = 16
+export TOP_CLOCK_RC_LAYER     = M5
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Detailed route and final
+# ----------------------------------------------------------------------------
+
+# Hold is repaired again on the extracted wires after routing, as in the
+# slice
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = 10
+
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's drop analysis; they take the extraction rules' figures
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/ormara_mc/layer_rc.tcl
+
+# The slices' layout joins the top's in the GDS
+export ADDITIONAL_GDS = $(wildcard $(SLICE_VIEW_DIR)/ormara_slice.gds)

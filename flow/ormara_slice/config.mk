@@ -48,10 +48,11 @@ export SCAN_CHAINS   = core_clk:0 core_clk:1
 # ----------------------------------------------------------------------------
 
 # The plan gives the slice's own tree at most 250 ps of insertion and 60 ps
-# of skew. The builder's limit counts a reserve for routing, so it is set
-# below the plan's figure. A tree of LVT buffers came to 266 ps at global
+# of skew. The builder's skew limit (CTS_LIMITS, from the layout make
+# include) counts a reserve for routing, so it is set below the plan's
+# figure. A tree of LVT buffers came to 266 ps at global
 # route, and one of SLVT buffers, about 500 cells, to 242 ps.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 45 \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_LIMITS) \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
