@@ -82,14 +82,18 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Runs the whole sign-off at both levels on what the flow has built, then
-# the own checks. The slice is taken to its final GDS; the top stops at
-# global placement, so its layout, timing and deck checks fail until its
-# later stages are in the flow.
-signoff: final-slice place-top
+# Runs the whole sign-off at both levels on their final layouts, the top's
+# on the routed slice's views, then the own checks
+signoff: final-slice final-top
 	signoff run signoff/ormara_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/ormara_mc.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
+
+# Feed points of the top's bumps in its sign-off configuration, from the
+# straps of the top's DEF
+.PHONY: bump-sources
+bump-sources: $(ormara_mc_routed_WORK)/placed.def
+	$(PYTHON) scripts/bump_sources.py --def $< --update signoff/ormara_mc.toml
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
