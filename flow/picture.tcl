@@ -16,6 +16,14 @@ proc save_picture {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/*" visible false
+
+  # Rows of a large die are too small to draw at this scale, so its
+  # signal wires are shown instead
+  if {[info exists ::env(VIEW_NETS)] && $::env(VIEW_NETS)} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
