@@ -282,8 +282,8 @@ final-top: route-top
 	done
 	$(MAKE) --no-print-directory $(TOP_FINAL)/ormara_mc.png
 
-$(TOP_FINAL)/ormara_mc.png: $(TOP_FINAL)/ormara_mc.def
-	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ \
+$(TOP_FINAL)/ormara_mc.png: $(TOP_FINAL)/ormara_mc.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ VIEW_NETS=1 \
 	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
