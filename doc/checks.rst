@@ -47,6 +47,14 @@ netlist, so top chains 0 to 15 are traced through the slices.
 Every SDFH flop inverts from SI to QN, so the parity of a chain is its
 count of flops and inverters, modulo 2.
 
+It then walks forward from every ``scan_in`` bit of the driven level,
+through buffers, inverters and slice instances, and fails if the bit
+reaches anything but scan inputs (SI) of scan flops.
+With the backward walk from ``scan_out``, this is the proof behind the
+multicycle paths on the scan ports outside shift mode: ``scan_in`` has
+no path but to SI pins, which only ``scan_en`` selects, and ``scan_out``
+is driven only from its chain's last register.
+
 Each level is compared with the chain file that its stitch wrote
 (``scan_chains.txt``).
 Every listed chain must start at its listed ``scan_in``, and have the
@@ -263,6 +271,7 @@ Each check was run on the faulty inputs in the table below and failed.
    Scan shift      Placed slice, SI of chain 0 stage 100 left open         Trace fails, 3212 bits unknown
    Scan shift      Placed slice, SE of that flop tied low                  Trace passes, 1587 bits wrong
    Scan shift      Placed slice, stage 100 fed from stage 98               3211 traced against 3212 listed
+   Scan shift      Final slice, a NAND2 input tied to ``scan_in[0]``       Trace fails at that input
    SLVT share      Placed slice with every RVT cell renamed SLVT           64.25% against 32%
    Clock window    Placed netlists, no tree, placement estimates as        Insertion and skew over
                    parasitics

@@ -236,6 +236,7 @@ class Connectivity:
     def __init__(self, module, modules, cell_outputs):
         self.module = module
         self.drivers = {}
+        self.loads = {}
         self.scan_flops = []
 
         for name, kind in module.ports.items():
@@ -252,7 +253,10 @@ class Connectivity:
                 for index, bit in enumerate(bits):
                     pin_bit = self.pin_bit(instance, pin, index, len(bits), modules)
                     instance.bit_nets[pin_bit] = bit
-                    if pin_bit not in outputs or bit.startswith("constant:"):
+                    if bit.startswith("constant:"):
+                        continue
+                    if pin_bit not in outputs:
+                        self.loads.setdefault(self.resolve(bit), []).append((instance, pin_bit))
                         continue
                     if bit in self.drivers:
                         raise TraceError(f"{module.name}: net {bit} has two drivers")
@@ -298,6 +302,7 @@ class Tracer:
         self.modules = modules
         self.cell_outputs = cell_outputs
         self.connectivity = {}
+        self.fanout_cache = {}
 
     def of(self, name):
         if name not in self.connectivity:
@@ -344,6 +349,45 @@ class Tracer:
             else:
                 raise TraceError(f"{module_name}: {describe(flops, prefix)} is driven by "
                                  f"{master} {instance.name}/{pin}, which is no scan path")
+
+
+    # Walks forward from an input port bit through buffers, inverters and
+    # lower levels, and gives every load that is not a scan flop's SI
+    def fanout(self, module_name, input_bit, prefix=""):
+        key = (module_name, input_bit)
+        if key in self.fanout_cache:
+            return [(prefix + where, what) for where, what in self.fanout_cache[key][0]], self.fanout_cache[key][1]
+        netlist = self.of(module_name)
+        outputs = {}
+        for name, kind in netlist.module.ports.items():
+            if kind == "output":
+                for bit in bus_bits(name, netlist.module.ranges[name]) if name in netlist.module.ranges else [name]:
+                    outputs.setdefault(netlist.resolve(bit), []).append(bit)
+        faults = []
+        scan_inputs = 0
+        stack = [input_bit]
+        visited = set()
+        while stack:
+            net = netlist.resolve(stack.pop())
+            if net in visited:
+                continue
+            visited.add(net)
+            for port in outputs.get(net, []):
+                faults.append((port, "output port"))
+            for instance, pin in netlist.loads.get(net, []):
+                master = instance.master
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    scan_inputs += 1
+                elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                    stack.append(single(instance, "Y"))
+                elif master in self.modules:
+                    inner, count = self.fanout(master, pin, f"{instance.name}/")
+                    faults.extend(inner)
+                    scan_inputs += count
+                else:
+                    faults.append((f"{instance.name}/{pin}", master))
+        self.fanout_cache[key] = (faults, scan_inputs)
+        return [(prefix + where, what) for where, what in faults], scan_inputs
 
 
 def single(instance, pin):
@@ -509,6 +553,23 @@ def main():
 
     for index, length, parity, source in results:
         print(f"scan trace: chain {index:2d}  {length:5d} flops  parity {parity}  {source}")
+
+    # Every scan_in bit reaches scan inputs (SI) alone, which shift mode
+    # alone selects, so its paths may be timed over the shift period
+    for index in range(min(msb, lsb), max(msb, lsb) + 1):
+        scan_in = f"scan_in[{index}]"
+        try:
+            faults, scan_inputs = tracer.fanout(arguments.top, scan_in)
+        except TraceError as error:
+            faults, scan_inputs = [(scan_in, str(error))], 0
+        if scan_inputs == 0:
+            faults.append((scan_in, "no scan input"))
+        for where, what in faults[:5]:
+            print(f"scan trace: {scan_in} reaches {where} ({what}), not only scan inputs")
+        if faults:
+            status = 1
+        else:
+            print(f"scan trace: {scan_in:12s} reaches {scan_inputs} scan inputs and nothing else")
     write_tables(f"{arguments.out}/scan_chains.svh", results)
     write_instance(f"{arguments.out}/scan_dut.svh", top, set(arguments.clock))
     print(f"scan trace: {'PASS' if status == 0 else 'FAIL'}")
