@@ -117,8 +117,10 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - serious
      - West and east logic strips widen the spine to about 45 um.
        Write-backs and fill requests run in registered merge chains.
-     - top placement and trial route, runs 010 to 014 (overflow 1
-       in run 014); global route of the top is still open
+     - top placement and trial route, runs 010 to 014; global route
+       of the routed top in run 018 (16 GCell edges over the adjusted
+       capacity, all with free tracks, densest at the spine's centre on
+       its congestion map) and detailed route with no violation
    * - B2
      - Top registers at the slice-pin depth clock about 200 ps before
        slice registers, against the 100 ps skew limit.
@@ -126,7 +128,9 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - One arrival window for every sink of both levels (470 to 560 ps
        at the slow corner).
      - flat insertion-delay and skew script at each corner and mode
-       (make clock-window); it needs the top's clock tree, still open
+       (make clock-window) on the routed design of run 019: 451.4 to
+       516.2 ps at the slow corner (skew 64.8 ps), 306.3 to 358.6 ps at
+       the fast one (skew 52.2 ps)
    * - B3
      - Four queue entries just cover a four-cycle credit loop, so a
        spine repeater stops one slice from taking one lookup per cycle.

@@ -336,6 +336,36 @@ clock about 200 ps early.
 Insertion delay (at most 595 ps) and skew (at most 100 ps) are measured
 flat across both levels by the project's own script.
 
+As built, the trunk has seven buffers about 73 um apart over 439 um,
+from the clock pin to the array's centre at (291.3, 150.7) um.
+The H-tree's first level stands halfway to each half's centre, its
+second at the half's centre, and its third on each column of slices,
+where one buffer drives the two facing slice pins.
+Every slice pin is thus four buffers and 230 um of wire from the
+centre.
+A tap buffer at the centre feeds the top's own registers.
+Their tree is built after the trees behind the top's 137 clock gates,
+so that it counts the time behind each gate and balances gated
+registers against free ones.
+The slices' window is the arrival at their pins plus the routed
+slice's own insertion (165 to 206 ps at the slow corner), which is
+written beside the slice's timing views.
+After the tree, buffers ahead of the tap move the top's window onto the
+slices' until the two centres lie within 10 ps.
+The table below gives the flat figures of the routed design (run 019).
+
+.. table:: Flat clock arrival, run 019
+
+   ==========  =================  ============  =========
+   Corner      Window             Insertion     Skew
+   ==========  =================  ============  =========
+   Slow        451.4 to 516.2 ps  516.2 ps      64.8 ps
+   Fast        306.3 to 358.6 ps  358.6 ps      52.2 ps
+   ==========  =================  ============  =========
+
+Both modes give the same figures, since a clock gate delays the clock
+alike whatever its enables are.
+
 6.2 Port budgets
 ----------------
 
