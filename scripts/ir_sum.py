@@ -31,7 +31,9 @@ def drops_by_net(path):
             report = json.load(stream)
     except (OSError, ValueError) as error:
         raise SumError(f"{path}: {error}")
-    checks = dict((name, body) for name, body in report.get("checks", []))
+    checks = report.get("checks")
+    if not isinstance(checks, dict):
+        raise SumError(f"{path}: no table of checks")
     if "ir" not in checks:
         raise SumError(f"{path}: no ir check")
     drops = {}
