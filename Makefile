@@ -24,13 +24,17 @@ model:
 # Checks
 # ----------------------------------------------------------------------------
 
-# Locked limits, design files, the testbench and its mutants at both levels
-# The mutant check reruns the bench for each mutant, so it gets most cores
+# Locked limits, design files, the testbench, its coverage and its mutants
+# at both levels. The mutant check reruns the bench for each mutant, so it
+# gets most cores. Coverage joined at the RTL freeze. Each level reports in
+# a folder of its own, apart from the whole sign-off runs.
 SIGNOFF_CORES ?= 12
 
 bench: $(SRAM_VIEWS)
-	signoff run signoff/ormara_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/ormara_mc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/ormara_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff_bench/ormara_slice
+	signoff run signoff/ormara_mc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff_bench/ormara_mc
 
 # Constraints and taps before routing, each level on the DEF that it placed.
 # The top reads the slice from the abstract of the placed slice.
@@ -38,8 +42,10 @@ EARLY_SLICE_VIEWS = -D slice_lef=build/ormara_slice/flow/abstract/ormara_slice.l
   $(foreach corner,slow typical fast,-D slice_$(corner)=build/ormara_slice/flow/abstract/ormara_slice_$(corner).lib)
 
 early: place-slice place-top
-	signoff run signoff/ormara_slice.toml --early build/ormara_slice/flow/placed.def
-	signoff run signoff/ormara_mc.toml --early build/ormara_mc/flow/placed.def $(EARLY_SLICE_VIEWS)
+	signoff run signoff/ormara_slice.toml --early build/ormara_slice/flow/placed.def \
+	  --out build/signoff_early/ormara_slice
+	signoff run signoff/ormara_mc.toml --early build/ormara_mc/flow/placed.def $(EARLY_SLICE_VIEWS) \
+	  --out build/signoff_early/ormara_mc
 
 check-floorplan: place-slice place-top
 	$(PYTHON) scripts/check_floorplan.py --config flow/ormara_slice/config.mk \
