@@ -83,7 +83,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--first", type=float, default=25.0)
     parser.add_argument("--pad", type=float, default=16.0)
-    parser.add_argument("--offsets", type=float, nargs="+", default=[-6.0, 0.0, 6.0])
+    parser.add_argument("--offsets", type=float, nargs="+",
+                        default=[-7.2, -5.6, -4.0, -2.4, -0.8, 0.8, 2.4, 4.0, 5.6, 7.2])
     parser.add_argument("--update", help="configuration whose marked block is rewritten")
     args = parser.parse_args()
 

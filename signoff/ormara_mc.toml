@@ -90,13 +90,14 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 # VDD and VSS bumps alternate on a 50 um grid from (25, 25) um, at every
 # site whose 16 um pad lies inside the die. Each bump feeds the M9 straps
-# of its net whose centre lines run under its pad, at the pad's centre and
-# 6 um either side of it. Each slice counts its own sign-off run's power.
+# of its net whose centre lines run under its pad, over the pad's whole
+# length as ten feed points 1.6 um apart. Each slice counts its own
+# sign-off run's power.
 [power]
 # begin bump sources
 # Written by scripts/bump_sources.py from the top's DEF (make bump-sources)
-sources.VDD = [["M9", 28.280, 19.000], ["M9", 28.280, 25.000], ["M9", 28.280, 31.000], ["M9", 18.280, 19.000], ["M9", 18.280, 25.000], ["M9", 18.280, 31.000], ["M9", 28.280, 119.000], ["M9", 28.280, 125.000], ["M9", 28.280, 131.000], ["M9", 18.280, 119.000], ["M9", 18.280, 125.000], ["M9", 18.280, 131.000], ["M9", 28.280, 219.000], ["M9", 28.280, 225.000], ["M9", 28.280, 231.000], ["M9", 18.280, 219.000], ["M9", 18.280, 225.000], ["M9", 18.280, 231.000], ["M9", 78.280, 69.000], ["M9", 78.280, 75.000], ["M9", 78.280, 81.000], ["M9", 68.280, 69.000], ["M9", 68.280, 75.000], ["M9", 68.280, 81.000], ["M9", 78.280, 169.000], ["M9", 78.280, 175.000], ["M9", 78.280, 181.000], ["M9", 68.280, 169.000], ["M9", 68.280, 175.000], ["M9", 68.280, 181.000], ["M9", 78.280, 269.000], ["M9", 78.280, 275.000], ["M9", 78.280, 281.000], ["M9", 68.280, 269.000], ["M9", 68.280, 275.000], ["M9", 68.280, 281.000], ["M9", 128.280, 19.000], ["M9", 128.280, 25.000], ["M9", 128.280, 31.000], ["M9", 118.280, 19.000], ["M9", 118.280, 25.000], ["M9", 118.280, 31.000], ["M9", 128.280, 119.000], ["M9", 128.280, 125.000], ["M9", 128.280, 131.000], ["M9", 118.280, 119.000], ["M9", 118.280, 125.000], ["M9", 118.280, 131.000], ["M9", 128.280, 219.000], ["M9", 128.280, 225.000], ["M9", 128.280, 231.000], ["M9", 118.280, 219.000], ["M9", 118.280, 225.000], ["M9", 118.280, 231.000], ["M9", 178.280, 69.000], ["M9", 178.280, 75.000], ["M9", 178.280, 81.000], ["M9", 168.280, 69.000], ["M9", 168.280, 75.000], ["M9", 168.280, 81.000], ["M9", 178.280, 169.000], ["M9", 178.280, 175.000], ["M9", 178.280, 181.000], ["M9", 168.280, 169.000], ["M9", 168.280, 175.000], ["M9", 168.280, 181.000], ["M9", 178.280, 269.000], ["M9", 178.280, 275.000], ["M9", 178.280, 281.000], ["M9", 168.280, 269.000], ["M9", 168.280, 275.000], ["M9", 168.280, 281.000], ["M9", 228.280, 19.000], ["M9", 228.280, 25.000], ["M9", 228.280, 31.000], ["M9", 218.280, 19.000], ["M9", 218.280, 25.000], ["M9", 218.280, 31.000], ["M9", 228.280, 119.000], ["M9", 228.280, 125.000], ["M9", 228.280, 131.000], ["M9", 218.280, 119.000], ["M9", 218.280, 125.000], ["M9", 218.280, 131.000], ["M9", 228.280, 219.000], ["M9", 228.280, 225.000], ["M9", 228.280, 231.000], ["M9", 218.280, 219.000], ["M9", 218.280, 225.000], ["M9", 218.280, 231.000], ["M9", 278.280, 69.000], ["M9", 278.280, 75.000], ["M9", 278.280, 81.000], ["M9", 268.280, 69.000], ["M9", 268.280, 75.000], ["M9", 268.280, 81.000], ["M9", 278.280, 169.000], ["M9", 278.280, 175.000], ["M9", 278.280, 181.000], ["M9", 268.280, 169.000], ["M9", 268.280, 175.000], ["M9", 268.280, 181.000], ["M9", 278.280, 269.000], ["M9", 278.280, 275.000], ["M9", 278.280, 281.000], ["M9", 268.280, 269.000], ["M9", 268.280, 275.000], ["M9", 268.280, 281.000], ["M9", 328.280, 19.000], ["M9", 328.280, 25.000], ["M9", 328.280, 31.000], ["M9", 318.280, 19.000], ["M9", 318.280, 25.000], ["M9", 318.280, 31.000], ["M9", 328.280, 119.000], ["M9", 328.280, 125.000], ["M9", 328.280, 131.000], ["M9", 318.280, 119.000], ["M9", 318.280, 125.000], ["M9", 318.280, 131.000], ["M9", 328.280, 219.000], ["M9", 328.280, 225.000], ["M9", 328.280, 231.000], ["M9", 318.280, 219.000], ["M9", 318.280, 225.000], ["M9", 318.280, 231.000], ["M9", 378.280, 69.000], ["M9", 378.280, 75.000], ["M9", 378.280, 81.000], ["M9", 368.280, 69.000], ["M9", 368.280, 75.000], ["M9", 368.280, 81.000], ["M9", 378.280, 169.000], ["M9", 378.280, 175.000], ["M9", 378.280, 181.000], ["M9", 368.280, 169.000], ["M9", 368.280, 175.000], ["M9", 368.280, 181.000], ["M9", 378.280, 269.000], ["M9", 378.280, 275.000], ["M9", 378.280, 281.000], ["M9", 368.280, 269.000], ["M9", 368.280, 275.000], ["M9", 368.280, 281.000], ["M9", 428.280, 19.000], ["M9", 428.280, 25.000], ["M9", 428.280, 31.000], ["M9", 418.280, 19.000], ["M9", 418.280, 25.000], ["M9", 418.280, 31.000], ["M9", 428.280, 119.000], ["M9", 428.280, 125.000], ["M9", 428.280, 131.000], ["M9", 418.280, 119.000], ["M9", 418.280, 125.000], ["M9", 418.280, 131.000], ["M9", 428.280, 219.000], ["M9", 428.280, 225.000], ["M9", 428.280, 231.000], ["M9", 418.280, 219.000], ["M9", 418.280, 225.000], ["M9", 418.280, 231.000], ["M9", 478.280, 69.000], ["M9", 478.280, 75.000], ["M9", 478.280, 81.000], ["M9", 468.280, 69.000], ["M9", 468.280, 75.000], ["M9", 468.280, 81.000], ["M9", 478.280, 169.000], ["M9", 478.280, 175.000], ["M9", 478.280, 181.000], ["M9", 468.280, 169.000], ["M9", 468.280, 175.000], ["M9", 468.280, 181.000], ["M9", 478.280, 269.000], ["M9", 478.280, 275.000], ["M9", 478.280, 281.000], ["M9", 468.280, 269.000], ["M9", 468.280, 275.000], ["M9", 468.280, 281.000], ["M9", 528.280, 19.000], ["M9", 528.280, 25.000], ["M9", 528.280, 31.000], ["M9", 518.280, 19.000], ["M9", 518.280, 25.000], ["M9", 518.280, 31.000], ["M9", 528.280, 119.000], ["M9", 528.280, 125.000], ["M9", 528.280, 131.000], ["M9", 518.280, 119.000], ["M9", 518.280, 125.000], ["M9", 518.280, 131.000], ["M9", 528.280, 219.000], ["M9", 528.280, 225.000], ["M9", 528.280, 231.000], ["M9", 518.280, 219.000], ["M9", 518.280, 225.000], ["M9", 518.280, 231.000], ["M9", 578.280, 69.000], ["M9", 578.280, 75.000], ["M9", 578.280, 81.000], ["M9", 568.280, 69.000], ["M9", 568.280, 75.000], ["M9", 568.280, 81.000], ["M9", 578.280, 169.000], ["M9", 578.280, 175.000], ["M9", 578.280, 181.000], ["M9", 568.280, 169.000], ["M9", 568.280, 175.000], ["M9", 568.280, 181.000], ["M9", 578.280, 269.000], ["M9", 578.280, 275.000], ["M9", 578.280, 281.000], ["M9", 568.280, 269.000], ["M9", 568.280, 275.000], ["M9", 568.280, 281.000]]
-sources.VSS = [["M9", 23.280, 69.000], ["M9", 23.280, 75.000], ["M9", 23.280, 81.000], ["M9", 23.280, 169.000], ["M9", 23.280, 175.000], ["M9", 23.280, 181.000], ["M9", 23.280, 269.000], ["M9", 23.280, 275.000], ["M9", 23.280, 281.000], ["M9", 73.280, 19.000], ["M9", 73.280, 25.000], ["M9", 73.280, 31.000], ["M9", 73.280, 119.000], ["M9", 73.280, 125.000], ["M9", 73.280, 131.000], ["M9", 73.280, 219.000], ["M9", 73.280, 225.000], ["M9", 73.280, 231.000], ["M9", 123.280, 69.000], ["M9", 123.280, 75.000], ["M9", 123.280, 81.000], ["M9", 123.280, 169.000], ["M9", 123.280, 175.000], ["M9", 123.280, 181.000], ["M9", 123.280, 269.000], ["M9", 123.280, 275.000], ["M9", 123.280, 281.000], ["M9", 173.280, 19.000], ["M9", 173.280, 25.000], ["M9", 173.280, 31.000], ["M9", 173.280, 119.000], ["M9", 173.280, 125.000], ["M9", 173.280, 131.000], ["M9", 173.280, 219.000], ["M9", 173.280, 225.000], ["M9", 173.280, 231.000], ["M9", 223.280, 69.000], ["M9", 223.280, 75.000], ["M9", 223.280, 81.000], ["M9", 223.280, 169.000], ["M9", 223.280, 175.000], ["M9", 223.280, 181.000], ["M9", 223.280, 269.000], ["M9", 223.280, 275.000], ["M9", 223.280, 281.000], ["M9", 273.280, 19.000], ["M9", 273.280, 25.000], ["M9", 273.280, 31.000], ["M9", 273.280, 119.000], ["M9", 273.280, 125.000], ["M9", 273.280, 131.000], ["M9", 273.280, 219.000], ["M9", 273.280, 225.000], ["M9", 273.280, 231.000], ["M9", 323.280, 69.000], ["M9", 323.280, 75.000], ["M9", 323.280, 81.000], ["M9", 323.280, 169.000], ["M9", 323.280, 175.000], ["M9", 323.280, 181.000], ["M9", 323.280, 269.000], ["M9", 323.280, 275.000], ["M9", 323.280, 281.000], ["M9", 373.280, 19.000], ["M9", 373.280, 25.000], ["M9", 373.280, 31.000], ["M9", 373.280, 119.000], ["M9", 373.280, 125.000], ["M9", 373.280, 131.000], ["M9", 373.280, 219.000], ["M9", 373.280, 225.000], ["M9", 373.280, 231.000], ["M9", 423.280, 69.000], ["M9", 423.280, 75.000], ["M9", 423.280, 81.000], ["M9", 423.280, 169.000], ["M9", 423.280, 175.000], ["M9", 423.280, 181.000], ["M9", 423.280, 269.000], ["M9", 423.280, 275.000], ["M9", 423.280, 281.000], ["M9", 473.280, 19.000], ["M9", 473.280, 25.000], ["M9", 473.280, 31.000], ["M9", 473.280, 119.000], ["M9", 473.280, 125.000], ["M9", 473.280, 131.000], ["M9", 473.280, 219.000], ["M9", 473.280, 225.000], ["M9", 473.280, 231.000], ["M9", 523.280, 69.000], ["M9", 523.280, 75.000], ["M9", 523.280, 81.000], ["M9", 523.280, 169.000], ["M9", 523.280, 175.000], ["M9", 523.280, 181.000], ["M9", 523.280, 269.000], ["M9", 523.280, 275.000], ["M9", 523.280, 281.000], ["M9", 573.280, 19.000], ["M9", 573.280, 25.000], ["M9", 573.280, 31.000], ["M9", 573.280, 119.000], ["M9", 573.280, 125.000], ["M9", 573.280, 131.000], ["M9", 573.280, 219.000], ["M9", 573.280, 225.000], ["M9", 573.280, 231.000]]
+sources.VDD = [["M9", 27.500, 17.800], ["M9", 27.500, 19.400], ["M9", 27.500, 21.000], ["M9", 27.500, 22.600], ["M9", 27.500, 24.200], ["M9", 27.500, 25.800], ["M9", 27.500, 27.400], ["M9", 27.500, 29.000], ["M9", 27.500, 30.600], ["M9", 27.500, 32.200], ["M9", 17.500, 17.800], ["M9", 17.500, 19.400], ["M9", 17.500, 21.000], ["M9", 17.500, 22.600], ["M9", 17.500, 24.200], ["M9", 17.500, 25.800], ["M9", 17.500, 27.400], ["M9", 17.500, 29.000], ["M9", 17.500, 30.600], ["M9", 17.500, 32.200], ["M9", 27.500, 117.800], ["M9", 27.500, 119.400], ["M9", 27.500, 121.000], ["M9", 27.500, 122.600], ["M9", 27.500, 124.200], ["M9", 27.500, 125.800], ["M9", 27.500, 127.400], ["M9", 27.500, 129.000], ["M9", 27.500, 130.600], ["M9", 27.500, 132.200], ["M9", 17.500, 117.800], ["M9", 17.500, 119.400], ["M9", 17.500, 121.000], ["M9", 17.500, 122.600], ["M9", 17.500, 124.200], ["M9", 17.500, 125.800], ["M9", 17.500, 127.400], ["M9", 17.500, 129.000], ["M9", 17.500, 130.600], ["M9", 17.500, 132.200], ["M9", 27.500, 217.800], ["M9", 27.500, 219.400], ["M9", 27.500, 221.000], ["M9", 27.500, 222.600], ["M9", 27.500, 224.200], ["M9", 27.500, 225.800], ["M9", 27.500, 227.400], ["M9", 27.500, 229.000], ["M9", 27.500, 230.600], ["M9", 27.500, 232.200], ["M9", 17.500, 217.800], ["M9", 17.500, 219.400], ["M9", 17.500, 221.000], ["M9", 17.500, 222.600], ["M9", 17.500, 224.200], ["M9", 17.500, 225.800], ["M9", 17.500, 227.400], ["M9", 17.500, 229.000], ["M9", 17.500, 230.600], ["M9", 17.500, 232.200], ["M9", 77.500, 67.800], ["M9", 77.500, 69.400], ["M9", 77.500, 71.000], ["M9", 77.500, 72.600], ["M9", 77.500, 74.200], ["M9", 77.500, 75.800], ["M9", 77.500, 77.400], ["M9", 77.500, 79.000], ["M9", 77.500, 80.600], ["M9", 77.500, 82.200], ["M9", 67.500, 67.800], ["M9", 67.500, 69.400], ["M9", 67.500, 71.000], ["M9", 67.500, 72.600], ["M9", 67.500, 74.200], ["M9", 67.500, 75.800], ["M9", 67.500, 77.400], ["M9", 67.500, 79.000], ["M9", 67.500, 80.600], ["M9", 67.500, 82.200], ["M9", 77.500, 167.800], ["M9", 77.500, 169.400], ["M9", 77.500, 171.000], ["M9", 77.500, 172.600], ["M9", 77.500, 174.200], ["M9", 77.500, 175.800], ["M9", 77.500, 177.400], ["M9", 77.500, 179.000], ["M9", 77.500, 180.600], ["M9", 77.500, 182.200], ["M9", 67.500, 167.800], ["M9", 67.500, 169.400], ["M9", 67.500, 171.000], ["M9", 67.500, 172.600], ["M9", 67.500, 174.200], ["M9", 67.500, 175.800], ["M9", 67.500, 177.400], ["M9", 67.500, 179.000], ["M9", 67.500, 180.600], ["M9", 67.500, 182.200], ["M9", 77.500, 267.800], ["M9", 77.500, 269.400], ["M9", 77.500, 271.000], ["M9", 77.500, 272.600], ["M9", 77.500, 274.200], ["M9", 77.500, 275.800], ["M9", 77.500, 277.400], ["M9", 77.500, 279.000], ["M9", 77.500, 280.600], ["M9", 77.500, 282.200], ["M9", 67.500, 267.800], ["M9", 67.500, 269.400], ["M9", 67.500, 271.000], ["M9", 67.500, 272.600], ["M9", 67.500, 274.200], ["M9", 67.500, 275.800], ["M9", 67.500, 277.400], ["M9", 67.500, 279.000], ["M9", 67.500, 280.600], ["M9", 67.500, 282.200], ["M9", 127.500, 17.800], ["M9", 127.500, 19.400], ["M9", 127.500, 21.000], ["M9", 127.500, 22.600], ["M9", 127.500, 24.200], ["M9", 127.500, 25.800], ["M9", 127.500, 27.400], ["M9", 127.500, 29.000], ["M9", 127.500, 30.600], ["M9", 127.500, 32.200], ["M9", 117.500, 17.800], ["M9", 117.500, 19.400], ["M9", 117.500, 21.000], ["M9", 117.500, 22.600], ["M9", 117.500, 24.200], ["M9", 117.500, 25.800], ["M9", 117.500, 27.400], ["M9", 117.500, 29.000], ["M9", 117.500, 30.600], ["M9", 117.500, 32.200], ["M9", 127.500, 117.800], ["M9", 127.500, 119.400], ["M9", 127.500, 121.000], ["M9", 127.500, 122.600], ["M9", 127.500, 124.200], ["M9", 127.500, 125.800], ["M9", 127.500, 127.400], ["M9", 127.500, 129.000], ["M9", 127.500, 130.600], ["M9", 127.500, 132.200], ["M9", 117.500, 117.800], ["M9", 117.500, 119.400], ["M9", 117.500, 121.000], ["M9", 117.500, 122.600], ["M9", 117.500, 124.200], ["M9", 117.500, 125.800], ["M9", 117.500, 127.400], ["M9", 117.500, 129.000], ["M9", 117.500, 130.600], ["M9", 117.500, 132.200], ["M9", 127.500, 217.800], ["M9", 127.500, 219.400], ["M9", 127.500, 221.000], ["M9", 127.500, 222.600], ["M9", 127.500, 224.200], ["M9", 127.500, 225.800], ["M9", 127.500, 227.400], ["M9", 127.500, 229.000], ["M9", 127.500, 230.600], ["M9", 127.500, 232.200], ["M9", 117.500, 217.800], ["M9", 117.500, 219.400], ["M9", 117.500, 221.000], ["M9", 117.500, 222.600], ["M9", 117.500, 224.200], ["M9", 117.500, 225.800], ["M9", 117.500, 227.400], ["M9", 117.500, 229.000], ["M9", 117.500, 230.600], ["M9", 117.500, 232.200], ["M9", 177.500, 67.800], ["M9", 177.500, 69.400], ["M9", 177.500, 71.000], ["M9", 177.500, 72.600], ["M9", 177.500, 74.200], ["M9", 177.500, 75.800], ["M9", 177.500, 77.400], ["M9", 177.500, 79.000], ["M9", 177.500, 80.600], ["M9", 177.500, 82.200], ["M9", 167.500, 67.800], ["M9", 167.500, 69.400], ["M9", 167.500, 71.000], ["M9", 167.500, 72.600], ["M9", 167.500, 74.200], ["M9", 167.500, 75.800], ["M9", 167.500, 77.400], ["M9", 167.500, 79.000], ["M9", 167.500, 80.600], ["M9", 167.500, 82.200], ["M9", 177.500, 167.800], ["M9", 177.500, 169.400], ["M9", 177.500, 171.000], ["M9", 177.500, 172.600], ["M9", 177.500, 174.200], ["M9", 177.500, 175.800], ["M9", 177.500, 177.400], ["M9", 177.500, 179.000], ["M9", 177.500, 180.600], ["M9", 177.500, 182.200], ["M9", 167.500, 167.800], ["M9", 167.500, 169.400], ["M9", 167.500, 171.000], ["M9", 167.500, 172.600], ["M9", 167.500, 174.200], ["M9", 167.500, 175.800], ["M9", 167.500, 177.400], ["M9", 167.500, 179.000], ["M9", 167.500, 180.600], ["M9", 167.500, 182.200], ["M9", 177.500, 267.800], ["M9", 177.500, 269.400], ["M9", 177.500, 271.000], ["M9", 177.500, 272.600], ["M9", 177.500, 274.200], ["M9", 177.500, 275.800], ["M9", 177.500, 277.400], ["M9", 177.500, 279.000], ["M9", 177.500, 280.600], ["M9", 177.500, 282.200], ["M9", 167.500, 267.800], ["M9", 167.500, 269.400], ["M9", 167.500, 271.000], ["M9", 167.500, 272.600], ["M9", 167.500, 274.200], ["M9", 167.500, 275.800], ["M9", 167.500, 277.400], ["M9", 167.500, 279.000], ["M9", 167.500, 280.600], ["M9", 167.500, 282.200], ["M9", 227.500, 17.800], ["M9", 227.500, 19.400], ["M9", 227.500, 21.000], ["M9", 227.500, 22.600], ["M9", 227.500, 24.200], ["M9", 227.500, 25.800], ["M9", 227.500, 27.400], ["M9", 227.500, 29.000], ["M9", 227.500, 30.600], ["M9", 227.500, 32.200], ["M9", 217.500, 17.800], ["M9", 217.500, 19.400], ["M9", 217.500, 21.000], ["M9", 217.500, 22.600], ["M9", 217.500, 24.200], ["M9", 217.500, 25.800], ["M9", 217.500, 27.400], ["M9", 217.500, 29.000], ["M9", 217.500, 30.600], ["M9", 217.500, 32.200], ["M9", 227.500, 117.800], ["M9", 227.500, 119.400], ["M9", 227.500, 121.000], ["M9", 227.500, 122.600], ["M9", 227.500, 124.200], ["M9", 227.500, 125.800], ["M9", 227.500, 127.400], ["M9", 227.500, 129.000], ["M9", 227.500, 130.600], ["M9", 227.500, 132.200], ["M9", 217.500, 117.800], ["M9", 217.500, 119.400], ["M9", 217.500, 121.000], ["M9", 217.500, 122.600], ["M9", 217.500, 124.200], ["M9", 217.500, 125.800], ["M9", 217.500, 127.400], ["M9", 217.500, 129.000], ["M9", 217.500, 130.600], ["M9", 217.500, 132.200], ["M9", 227.500, 217.800], ["M9", 227.500, 219.400], ["M9", 227.500, 221.000], ["M9", 227.500, 222.600], ["M9", 227.500, 224.200], ["M9", 227.500, 225.800], ["M9", 227.500, 227.400], ["M9", 227.500, 229.000], ["M9", 227.500, 230.600], ["M9", 227.500, 232.200], ["M9", 217.500, 217.800], ["M9", 217.500, 219.400], ["M9", 217.500, 221.000], ["M9", 217.500, 222.600], ["M9", 217.500, 224.200], ["M9", 217.500, 225.800], ["M9", 217.500, 227.400], ["M9", 217.500, 229.000], ["M9", 217.500, 230.600], ["M9", 217.500, 232.200], ["M9", 277.500, 67.800], ["M9", 277.500, 69.400], ["M9", 277.500, 71.000], ["M9", 277.500, 72.600], ["M9", 277.500, 74.200], ["M9", 277.500, 75.800], ["M9", 277.500, 77.400], ["M9", 277.500, 79.000], ["M9", 277.500, 80.600], ["M9", 277.500, 82.200], ["M9", 267.500, 67.800], ["M9", 267.500, 69.400], ["M9", 267.500, 71.000], ["M9", 267.500, 72.600], ["M9", 267.500, 74.200], ["M9", 267.500, 75.800], ["M9", 267.500, 77.400], ["M9", 267.500, 79.000], ["M9", 267.500, 80.600], ["M9", 267.500, 82.200], ["M9", 277.500, 167.800], ["M9", 277.500, 169.400], ["M9", 277.500, 171.000], ["M9", 277.500, 172.600], ["M9", 277.500, 174.200], ["M9", 277.500, 175.800], ["M9", 277.500, 177.400], ["M9", 277.500, 179.000], ["M9", 277.500, 180.600], ["M9", 277.500, 182.200], ["M9", 267.500, 167.800], ["M9", 267.500, 169.400], ["M9", 267.500, 171.000], ["M9", 267.500, 172.600], ["M9", 267.500, 174.200], ["M9", 267.500, 175.800], ["M9", 267.500, 177.400], ["M9", 267.500, 179.000], ["M9", 267.500, 180.600], ["M9", 267.500, 182.200], ["M9", 277.500, 267.800], ["M9", 277.500, 269.400], ["M9", 277.500, 271.000], ["M9", 277.500, 272.600], ["M9", 277.500, 274.200], ["M9", 277.500, 275.800], ["M9", 277.500, 277.400], ["M9", 277.500, 279.000], ["M9", 277.500, 280.600], ["M9", 277.500, 282.200], ["M9", 267.500, 267.800], ["M9", 267.500, 269.400], ["M9", 267.500, 271.000], ["M9", 267.500, 272.600], ["M9", 267.500, 274.200], ["M9", 267.500, 275.800], ["M9", 267.500, 277.400], ["M9", 267.500, 279.000], ["M9", 267.500, 280.600], ["M9", 267.500, 282.200], ["M9", 327.500, 17.800], ["M9", 327.500, 19.400], ["M9", 327.500, 21.000], ["M9", 327.500, 22.600], ["M9", 327.500, 24.200], ["M9", 327.500, 25.800], ["M9", 327.500, 27.400], ["M9", 327.500, 29.000], ["M9", 327.500, 30.600], ["M9", 327.500, 32.200], ["M9", 317.500, 17.800], ["M9", 317.500, 19.400], ["M9", 317.500, 21.000], ["M9", 317.500, 22.600], ["M9", 317.500, 24.200], ["M9", 317.500, 25.800], ["M9", 317.500, 27.400], ["M9", 317.500, 29.000], ["M9", 317.500, 30.600], ["M9", 317.500, 32.200], ["M9", 327.500, 117.800], ["M9", 327.500, 119.400], ["M9", 327.500, 121.000], ["M9", 327.500, 122.600], ["M9", 327.500, 124.200], ["M9", 327.500, 125.800], ["M9", 327.500, 127.400], ["M9", 327.500, 129.000], ["M9", 327.500, 130.600], ["M9", 327.500, 132.200], ["M9", 317.500, 117.800], ["M9", 317.500, 119.400], ["M9", 317.500, 121.000], ["M9", 317.500, 122.600], ["M9", 317.500, 124.200], ["M9", 317.500, 125.800], ["M9", 317.500, 127.400], ["M9", 317.500, 129.000], ["M9", 317.500, 130.600], ["M9", 317.500, 132.200], ["M9", 327.500, 217.800], ["M9", 327.500, 219.400], ["M9", 327.500, 221.000], ["M9", 327.500, 222.600], ["M9", 327.500, 224.200], ["M9", 327.500, 225.800], ["M9", 327.500, 227.400], ["M9", 327.500, 229.000], ["M9", 327.500, 230.600], ["M9", 327.500, 232.200], ["M9", 317.500, 217.800], ["M9", 317.500, 219.400], ["M9", 317.500, 221.000], ["M9", 317.500, 222.600], ["M9", 317.500, 224.200], ["M9", 317.500, 225.800], ["M9", 317.500, 227.400], ["M9", 317.500, 229.000], ["M9", 317.500, 230.600], ["M9", 317.500, 232.200], ["M9", 377.500, 67.800], ["M9", 377.500, 69.400], ["M9", 377.500, 71.000], ["M9", 377.500, 72.600], ["M9", 377.500, 74.200], ["M9", 377.500, 75.800], ["M9", 377.500, 77.400], ["M9", 377.500, 79.000], ["M9", 377.500, 80.600], ["M9", 377.500, 82.200], ["M9", 367.500, 67.800], ["M9", 367.500, 69.400], ["M9", 367.500, 71.000], ["M9", 367.500, 72.600], ["M9", 367.500, 74.200], ["M9", 367.500, 75.800], ["M9", 367.500, 77.400], ["M9", 367.500, 79.000], ["M9", 367.500, 80.600], ["M9", 367.500, 82.200], ["M9", 377.500, 167.800], ["M9", 377.500, 169.400], ["M9", 377.500, 171.000], ["M9", 377.500, 172.600], ["M9", 377.500, 174.200], ["M9", 377.500, 175.800], ["M9", 377.500, 177.400], ["M9", 377.500, 179.000], ["M9", 377.500, 180.600], ["M9", 377.500, 182.200], ["M9", 367.500, 167.800], ["M9", 367.500, 169.400], ["M9", 367.500, 171.000], ["M9", 367.500, 172.600], ["M9", 367.500, 174.200], ["M9", 367.500, 175.800], ["M9", 367.500, 177.400], ["M9", 367.500, 179.000], ["M9", 367.500, 180.600], ["M9", 367.500, 182.200], ["M9", 377.500, 267.800], ["M9", 377.500, 269.400], ["M9", 377.500, 271.000], ["M9", 377.500, 272.600], ["M9", 377.500, 274.200], ["M9", 377.500, 275.800], ["M9", 377.500, 277.400], ["M9", 377.500, 279.000], ["M9", 377.500, 280.600], ["M9", 377.500, 282.200], ["M9", 367.500, 267.800], ["M9", 367.500, 269.400], ["M9", 367.500, 271.000], ["M9", 367.500, 272.600], ["M9", 367.500, 274.200], ["M9", 367.500, 275.800], ["M9", 367.500, 277.400], ["M9", 367.500, 279.000], ["M9", 367.500, 280.600], ["M9", 367.500, 282.200], ["M9", 427.500, 17.800], ["M9", 427.500, 19.400], ["M9", 427.500, 21.000], ["M9", 427.500, 22.600], ["M9", 427.500, 24.200], ["M9", 427.500, 25.800], ["M9", 427.500, 27.400], ["M9", 427.500, 29.000], ["M9", 427.500, 30.600], ["M9", 427.500, 32.200], ["M9", 417.500, 17.800], ["M9", 417.500, 19.400], ["M9", 417.500, 21.000], ["M9", 417.500, 22.600], ["M9", 417.500, 24.200], ["M9", 417.500, 25.800], ["M9", 417.500, 27.400], ["M9", 417.500, 29.000], ["M9", 417.500, 30.600], ["M9", 417.500, 32.200], ["M9", 427.500, 117.800], ["M9", 427.500, 119.400], ["M9", 427.500, 121.000], ["M9", 427.500, 122.600], ["M9", 427.500, 124.200], ["M9", 427.500, 125.800], ["M9", 427.500, 127.400], ["M9", 427.500, 129.000], ["M9", 427.500, 130.600], ["M9", 427.500, 132.200], ["M9", 417.500, 117.800], ["M9", 417.500, 119.400], ["M9", 417.500, 121.000], ["M9", 417.500, 122.600], ["M9", 417.500, 124.200], ["M9", 417.500, 125.800], ["M9", 417.500, 127.400], ["M9", 417.500, 129.000], ["M9", 417.500, 130.600], ["M9", 417.500, 132.200], ["M9", 427.500, 217.800], ["M9", 427.500, 219.400], ["M9", 427.500, 221.000], ["M9", 427.500, 222.600], ["M9", 427.500, 224.200], ["M9", 427.500, 225.800], ["M9", 427.500, 227.400], ["M9", 427.500, 229.000], ["M9", 427.500, 230.600], ["M9", 427.500, 232.200], ["M9", 417.500, 217.800], ["M9", 417.500, 219.400], ["M9", 417.500, 221.000], ["M9", 417.500, 222.600], ["M9", 417.500, 224.200], ["M9", 417.500, 225.800], ["M9", 417.500, 227.400], ["M9", 417.500, 229.000], ["M9", 417.500, 230.600], ["M9", 417.500, 232.200], ["M9", 477.500, 67.800], ["M9", 477.500, 69.400], ["M9", 477.500, 71.000], ["M9", 477.500, 72.600], ["M9", 477.500, 74.200], ["M9", 477.500, 75.800], ["M9", 477.500, 77.400], ["M9", 477.500, 79.000], ["M9", 477.500, 80.600], ["M9", 477.500, 82.200], ["M9", 467.500, 67.800], ["M9", 467.500, 69.400], ["M9", 467.500, 71.000], ["M9", 467.500, 72.600], ["M9", 467.500, 74.200], ["M9", 467.500, 75.800], ["M9", 467.500, 77.400], ["M9", 467.500, 79.000], ["M9", 467.500, 80.600], ["M9", 467.500, 82.200], ["M9", 477.500, 167.800], ["M9", 477.500, 169.400], ["M9", 477.500, 171.000], ["M9", 477.500, 172.600], ["M9", 477.500, 174.200], ["M9", 477.500, 175.800], ["M9", 477.500, 177.400], ["M9", 477.500, 179.000], ["M9", 477.500, 180.600], ["M9", 477.500, 182.200], ["M9", 467.500, 167.800], ["M9", 467.500, 169.400], ["M9", 467.500, 171.000], ["M9", 467.500, 172.600], ["M9", 467.500, 174.200], ["M9", 467.500, 175.800], ["M9", 467.500, 177.400], ["M9", 467.500, 179.000], ["M9", 467.500, 180.600], ["M9", 467.500, 182.200], ["M9", 477.500, 267.800], ["M9", 477.500, 269.400], ["M9", 477.500, 271.000], ["M9", 477.500, 272.600], ["M9", 477.500, 274.200], ["M9", 477.500, 275.800], ["M9", 477.500, 277.400], ["M9", 477.500, 279.000], ["M9", 477.500, 280.600], ["M9", 477.500, 282.200], ["M9", 467.500, 267.800], ["M9", 467.500, 269.400], ["M9", 467.500, 271.000], ["M9", 467.500, 272.600], ["M9", 467.500, 274.200], ["M9", 467.500, 275.800], ["M9", 467.500, 277.400], ["M9", 467.500, 279.000], ["M9", 467.500, 280.600], ["M9", 467.500, 282.200], ["M9", 527.500, 17.800], ["M9", 527.500, 19.400], ["M9", 527.500, 21.000], ["M9", 527.500, 22.600], ["M9", 527.500, 24.200], ["M9", 527.500, 25.800], ["M9", 527.500, 27.400], ["M9", 527.500, 29.000], ["M9", 527.500, 30.600], ["M9", 527.500, 32.200], ["M9", 517.500, 17.800], ["M9", 517.500, 19.400], ["M9", 517.500, 21.000], ["M9", 517.500, 22.600], ["M9", 517.500, 24.200], ["M9", 517.500, 25.800], ["M9", 517.500, 27.400], ["M9", 517.500, 29.000], ["M9", 517.500, 30.600], ["M9", 517.500, 32.200], ["M9", 527.500, 117.800], ["M9", 527.500, 119.400], ["M9", 527.500, 121.000], ["M9", 527.500, 122.600], ["M9", 527.500, 124.200], ["M9", 527.500, 125.800], ["M9", 527.500, 127.400], ["M9", 527.500, 129.000], ["M9", 527.500, 130.600], ["M9", 527.500, 132.200], ["M9", 517.500, 117.800], ["M9", 517.500, 119.400], ["M9", 517.500, 121.000], ["M9", 517.500, 122.600], ["M9", 517.500, 124.200], ["M9", 517.500, 125.800], ["M9", 517.500, 127.400], ["M9", 517.500, 129.000], ["M9", 517.500, 130.600], ["M9", 517.500, 132.200], ["M9", 527.500, 217.800], ["M9", 527.500, 219.400], ["M9", 527.500, 221.000], ["M9", 527.500, 222.600], ["M9", 527.500, 224.200], ["M9", 527.500, 225.800], ["M9", 527.500, 227.400], ["M9", 527.500, 229.000], ["M9", 527.500, 230.600], ["M9", 527.500, 232.200], ["M9", 517.500, 217.800], ["M9", 517.500, 219.400], ["M9", 517.500, 221.000], ["M9", 517.500, 222.600], ["M9", 517.500, 224.200], ["M9", 517.500, 225.800], ["M9", 517.500, 227.400], ["M9", 517.500, 229.000], ["M9", 517.500, 230.600], ["M9", 517.500, 232.200], ["M9", 577.500, 67.800], ["M9", 577.500, 69.400], ["M9", 577.500, 71.000], ["M9", 577.500, 72.600], ["M9", 577.500, 74.200], ["M9", 577.500, 75.800], ["M9", 577.500, 77.400], ["M9", 577.500, 79.000], ["M9", 577.500, 80.600], ["M9", 577.500, 82.200], ["M9", 567.500, 67.800], ["M9", 567.500, 69.400], ["M9", 567.500, 71.000], ["M9", 567.500, 72.600], ["M9", 567.500, 74.200], ["M9", 567.500, 75.800], ["M9", 567.500, 77.400], ["M9", 567.500, 79.000], ["M9", 567.500, 80.600], ["M9", 567.500, 82.200], ["M9", 577.500, 167.800], ["M9", 577.500, 169.400], ["M9", 577.500, 171.000], ["M9", 577.500, 172.600], ["M9", 577.500, 174.200], ["M9", 577.500, 175.800], ["M9", 577.500, 177.400], ["M9", 577.500, 179.000], ["M9", 577.500, 180.600], ["M9", 577.500, 182.200], ["M9", 567.500, 167.800], ["M9", 567.500, 169.400], ["M9", 567.500, 171.000], ["M9", 567.500, 172.600], ["M9", 567.500, 174.200], ["M9", 567.500, 175.800], ["M9", 567.500, 177.400], ["M9", 567.500, 179.000], ["M9", 567.500, 180.600], ["M9", 567.500, 182.200], ["M9", 577.500, 267.800], ["M9", 577.500, 269.400], ["M9", 577.500, 271.000], ["M9", 577.500, 272.600], ["M9", 577.500, 274.200], ["M9", 577.500, 275.800], ["M9", 577.500, 277.400], ["M9", 577.500, 279.000], ["M9", 577.500, 280.600], ["M9", 577.500, 282.200], ["M9", 567.500, 267.800], ["M9", 567.500, 269.400], ["M9", 567.500, 271.000], ["M9", 567.500, 272.600], ["M9", 567.500, 274.200], ["M9", 567.500, 275.800], ["M9", 567.500, 277.400], ["M9", 567.500, 279.000], ["M9", 567.500, 280.600], ["M9", 567.500, 282.200]]
+sources.VSS = [["M9", 32.500, 67.800], ["M9", 32.500, 69.400], ["M9", 32.500, 71.000], ["M9", 32.500, 72.600], ["M9", 32.500, 74.200], ["M9", 32.500, 75.800], ["M9", 32.500, 77.400], ["M9", 32.500, 79.000], ["M9", 32.500, 80.600], ["M9", 32.500, 82.200], ["M9", 22.500, 67.800], ["M9", 22.500, 69.400], ["M9", 22.500, 71.000], ["M9", 22.500, 72.600], ["M9", 22.500, 74.200], ["M9", 22.500, 75.800], ["M9", 22.500, 77.400], ["M9", 22.500, 79.000], ["M9", 22.500, 80.600], ["M9", 22.500, 82.200], ["M9", 32.500, 167.800], ["M9", 32.500, 169.400], ["M9", 32.500, 171.000], ["M9", 32.500, 172.600], ["M9", 32.500, 174.200], ["M9", 32.500, 175.800], ["M9", 32.500, 177.400], ["M9", 32.500, 179.000], ["M9", 32.500, 180.600], ["M9", 32.500, 182.200], ["M9", 22.500, 167.800], ["M9", 22.500, 169.400], ["M9", 22.500, 171.000], ["M9", 22.500, 172.600], ["M9", 22.500, 174.200], ["M9", 22.500, 175.800], ["M9", 22.500, 177.400], ["M9", 22.500, 179.000], ["M9", 22.500, 180.600], ["M9", 22.500, 182.200], ["M9", 32.500, 267.800], ["M9", 32.500, 269.400], ["M9", 32.500, 271.000], ["M9", 32.500, 272.600], ["M9", 32.500, 274.200], ["M9", 32.500, 275.800], ["M9", 32.500, 277.400], ["M9", 32.500, 279.000], ["M9", 32.500, 280.600], ["M9", 32.500, 282.200], ["M9", 22.500, 267.800], ["M9", 22.500, 269.400], ["M9", 22.500, 271.000], ["M9", 22.500, 272.600], ["M9", 22.500, 274.200], ["M9", 22.500, 275.800], ["M9", 22.500, 277.400], ["M9", 22.500, 279.000], ["M9", 22.500, 280.600], ["M9", 22.500, 282.200], ["M9", 82.500, 17.800], ["M9", 82.500, 19.400], ["M9", 82.500, 21.000], ["M9", 82.500, 22.600], ["M9", 82.500, 24.200], ["M9", 82.500, 25.800], ["M9", 82.500, 27.400], ["M9", 82.500, 29.000], ["M9", 82.500, 30.600], ["M9", 82.500, 32.200], ["M9", 72.500, 17.800], ["M9", 72.500, 19.400], ["M9", 72.500, 21.000], ["M9", 72.500, 22.600], ["M9", 72.500, 24.200], ["M9", 72.500, 25.800], ["M9", 72.500, 27.400], ["M9", 72.500, 29.000], ["M9", 72.500, 30.600], ["M9", 72.500, 32.200], ["M9", 82.500, 117.800], ["M9", 82.500, 119.400], ["M9", 82.500, 121.000], ["M9", 82.500, 122.600], ["M9", 82.500, 124.200], ["M9", 82.500, 125.800], ["M9", 82.500, 127.400], ["M9", 82.500, 129.000], ["M9", 82.500, 130.600], ["M9", 82.500, 132.200], ["M9", 72.500, 117.800], ["M9", 72.500, 119.400], ["M9", 72.500, 121.000], ["M9", 72.500, 122.600], ["M9", 72.500, 124.200], ["M9", 72.500, 125.800], ["M9", 72.500, 127.400], ["M9", 72.500, 129.000], ["M9", 72.500, 130.600], ["M9", 72.500, 132.200], ["M9", 82.500, 217.800], ["M9", 82.500, 219.400], ["M9", 82.500, 221.000], ["M9", 82.500, 222.600], ["M9", 82.500, 224.200], ["M9", 82.500, 225.800], ["M9", 82.500, 227.400], ["M9", 82.500, 229.000], ["M9", 82.500, 230.600], ["M9", 82.500, 232.200], ["M9", 72.500, 217.800], ["M9", 72.500, 219.400], ["M9", 72.500, 221.000], ["M9", 72.500, 222.600], ["M9", 72.500, 224.200], ["M9", 72.500, 225.800], ["M9", 72.500, 227.400], ["M9", 72.500, 229.000], ["M9", 72.500, 230.600], ["M9", 72.500, 232.200], ["M9", 132.500, 67.800], ["M9", 132.500, 69.400], ["M9", 132.500, 71.000], ["M9", 132.500, 72.600], ["M9", 132.500, 74.200], ["M9", 132.500, 75.800], ["M9", 132.500, 77.400], ["M9", 132.500, 79.000], ["M9", 132.500, 80.600], ["M9", 132.500, 82.200], ["M9", 122.500, 67.800], ["M9", 122.500, 69.400], ["M9", 122.500, 71.000], ["M9", 122.500, 72.600], ["M9", 122.500, 74.200], ["M9", 122.500, 75.800], ["M9", 122.500, 77.400], ["M9", 122.500, 79.000], ["M9", 122.500, 80.600], ["M9", 122.500, 82.200], ["M9", 132.500, 167.800], ["M9", 132.500, 169.400], ["M9", 132.500, 171.000], ["M9", 132.500, 172.600], ["M9", 132.500, 174.200], ["M9", 132.500, 175.800], ["M9", 132.500, 177.400], ["M9", 132.500, 179.000], ["M9", 132.500, 180.600], ["M9", 132.500, 182.200], ["M9", 122.500, 167.800], ["M9", 122.500, 169.400], ["M9", 122.500, 171.000], ["M9", 122.500, 172.600], ["M9", 122.500, 174.200], ["M9", 122.500, 175.800], ["M9", 122.500, 177.400], ["M9", 122.500, 179.000], ["M9", 122.500, 180.600], ["M9", 122.500, 182.200], ["M9", 132.500, 267.800], ["M9", 132.500, 269.400], ["M9", 132.500, 271.000], ["M9", 132.500, 272.600], ["M9", 132.500, 274.200], ["M9", 132.500, 275.800], ["M9", 132.500, 277.400], ["M9", 132.500, 279.000], ["M9", 132.500, 280.600], ["M9", 132.500, 282.200], ["M9", 122.500, 267.800], ["M9", 122.500, 269.400], ["M9", 122.500, 271.000], ["M9", 122.500, 272.600], ["M9", 122.500, 274.200], ["M9", 122.500, 275.800], ["M9", 122.500, 277.400], ["M9", 122.500, 279.000], ["M9", 122.500, 280.600], ["M9", 122.500, 282.200], ["M9", 182.500, 17.800], ["M9", 182.500, 19.400], ["M9", 182.500, 21.000], ["M9", 182.500, 22.600], ["M9", 182.500, 24.200], ["M9", 182.500, 25.800], ["M9", 182.500, 27.400], ["M9", 182.500, 29.000], ["M9", 182.500, 30.600], ["M9", 182.500, 32.200], ["M9", 172.500, 17.800], ["M9", 172.500, 19.400], ["M9", 172.500, 21.000], ["M9", 172.500, 22.600], ["M9", 172.500, 24.200], ["M9", 172.500, 25.800], ["M9", 172.500, 27.400], ["M9", 172.500, 29.000], ["M9", 172.500, 30.600], ["M9", 172.500, 32.200], ["M9", 182.500, 117.800], ["M9", 182.500, 119.400], ["M9", 182.500, 121.000], ["M9", 182.500, 122.600], ["M9", 182.500, 124.200], ["M9", 182.500, 125.800], ["M9", 182.500, 127.400], ["M9", 182.500, 129.000], ["M9", 182.500, 130.600], ["M9", 182.500, 132.200], ["M9", 172.500, 117.800], ["M9", 172.500, 119.400], ["M9", 172.500, 121.000], ["M9", 172.500, 122.600], ["M9", 172.500, 124.200], ["M9", 172.500, 125.800], ["M9", 172.500, 127.400], ["M9", 172.500, 129.000], ["M9", 172.500, 130.600], ["M9", 172.500, 132.200], ["M9", 182.500, 217.800], ["M9", 182.500, 219.400], ["M9", 182.500, 221.000], ["M9", 182.500, 222.600], ["M9", 182.500, 224.200], ["M9", 182.500, 225.800], ["M9", 182.500, 227.400], ["M9", 182.500, 229.000], ["M9", 182.500, 230.600], ["M9", 182.500, 232.200], ["M9", 172.500, 217.800], ["M9", 172.500, 219.400], ["M9", 172.500, 221.000], ["M9", 172.500, 222.600], ["M9", 172.500, 224.200], ["M9", 172.500, 225.800], ["M9", 172.500, 227.400], ["M9", 172.500, 229.000], ["M9", 172.500, 230.600], ["M9", 172.500, 232.200], ["M9", 232.500, 67.800], ["M9", 232.500, 69.400], ["M9", 232.500, 71.000], ["M9", 232.500, 72.600], ["M9", 232.500, 74.200], ["M9", 232.500, 75.800], ["M9", 232.500, 77.400], ["M9", 232.500, 79.000], ["M9", 232.500, 80.600], ["M9", 232.500, 82.200], ["M9", 222.500, 67.800], ["M9", 222.500, 69.400], ["M9", 222.500, 71.000], ["M9", 222.500, 72.600], ["M9", 222.500, 74.200], ["M9", 222.500, 75.800], ["M9", 222.500, 77.400], ["M9", 222.500, 79.000], ["M9", 222.500, 80.600], ["M9", 222.500, 82.200], ["M9", 232.500, 167.800], ["M9", 232.500, 169.400], ["M9", 232.500, 171.000], ["M9", 232.500, 172.600], ["M9", 232.500, 174.200], ["M9", 232.500, 175.800], ["M9", 232.500, 177.400], ["M9", 232.500, 179.000], ["M9", 232.500, 180.600], ["M9", 232.500, 182.200], ["M9", 222.500, 167.800], ["M9", 222.500, 169.400], ["M9", 222.500, 171.000], ["M9", 222.500, 172.600], ["M9", 222.500, 174.200], ["M9", 222.500, 175.800], ["M9", 222.500, 177.400], ["M9", 222.500, 179.000], ["M9", 222.500, 180.600], ["M9", 222.500, 182.200], ["M9", 232.500, 267.800], ["M9", 232.500, 269.400], ["M9", 232.500, 271.000], ["M9", 232.500, 272.600], ["M9", 232.500, 274.200], ["M9", 232.500, 275.800], ["M9", 232.500, 277.400], ["M9", 232.500, 279.000], ["M9", 232.500, 280.600], ["M9", 232.500, 282.200], ["M9", 222.500, 267.800], ["M9", 222.500, 269.400], ["M9", 222.500, 271.000], ["M9", 222.500, 272.600], ["M9", 222.500, 274.200], ["M9", 222.500, 275.800], ["M9", 222.500, 277.400], ["M9", 222.500, 279.000], ["M9", 222.500, 280.600], ["M9", 222.500, 282.200], ["M9", 282.500, 17.800], ["M9", 282.500, 19.400], ["M9", 282.500, 21.000], ["M9", 282.500, 22.600], ["M9", 282.500, 24.200], ["M9", 282.500, 25.800], ["M9", 282.500, 27.400], ["M9", 282.500, 29.000], ["M9", 282.500, 30.600], ["M9", 282.500, 32.200], ["M9", 272.500, 17.800], ["M9", 272.500, 19.400], ["M9", 272.500, 21.000], ["M9", 272.500, 22.600], ["M9", 272.500, 24.200], ["M9", 272.500, 25.800], ["M9", 272.500, 27.400], ["M9", 272.500, 29.000], ["M9", 272.500, 30.600], ["M9", 272.500, 32.200], ["M9", 282.500, 117.800], ["M9", 282.500, 119.400], ["M9", 282.500, 121.000], ["M9", 282.500, 122.600], ["M9", 282.500, 124.200], ["M9", 282.500, 125.800], ["M9", 282.500, 127.400], ["M9", 282.500, 129.000], ["M9", 282.500, 130.600], ["M9", 282.500, 132.200], ["M9", 272.500, 117.800], ["M9", 272.500, 119.400], ["M9", 272.500, 121.000], ["M9", 272.500, 122.600], ["M9", 272.500, 124.200], ["M9", 272.500, 125.800], ["M9", 272.500, 127.400], ["M9", 272.500, 129.000], ["M9", 272.500, 130.600], ["M9", 272.500, 132.200], ["M9", 282.500, 217.800], ["M9", 282.500, 219.400], ["M9", 282.500, 221.000], ["M9", 282.500, 222.600], ["M9", 282.500, 224.200], ["M9", 282.500, 225.800], ["M9", 282.500, 227.400], ["M9", 282.500, 229.000], ["M9", 282.500, 230.600], ["M9", 282.500, 232.200], ["M9", 272.500, 217.800], ["M9", 272.500, 219.400], ["M9", 272.500, 221.000], ["M9", 272.500, 222.600], ["M9", 272.500, 224.200], ["M9", 272.500, 225.800], ["M9", 272.500, 227.400], ["M9", 272.500, 229.000], ["M9", 272.500, 230.600], ["M9", 272.500, 232.200], ["M9", 332.500, 67.800], ["M9", 332.500, 69.400], ["M9", 332.500, 71.000], ["M9", 332.500, 72.600], ["M9", 332.500, 74.200], ["M9", 332.500, 75.800], ["M9", 332.500, 77.400], ["M9", 332.500, 79.000], ["M9", 332.500, 80.600], ["M9", 332.500, 82.200], ["M9", 322.500, 67.800], ["M9", 322.500, 69.400], ["M9", 322.500, 71.000], ["M9", 322.500, 72.600], ["M9", 322.500, 74.200], ["M9", 322.500, 75.800], ["M9", 322.500, 77.400], ["M9", 322.500, 79.000], ["M9", 322.500, 80.600], ["M9", 322.500, 82.200], ["M9", 332.500, 167.800], ["M9", 332.500, 169.400], ["M9", 332.500, 171.000], ["M9", 332.500, 172.600], ["M9", 332.500, 174.200], ["M9", 332.500, 175.800], ["M9", 332.500, 177.400], ["M9", 332.500, 179.000], ["M9", 332.500, 180.600], ["M9", 332.500, 182.200], ["M9", 322.500, 167.800], ["M9", 322.500, 169.400], ["M9", 322.500, 171.000], ["M9", 322.500, 172.600], ["M9", 322.500, 174.200], ["M9", 322.500, 175.800], ["M9", 322.500, 177.400], ["M9", 322.500, 179.000], ["M9", 322.500, 180.600], ["M9", 322.500, 182.200], ["M9", 332.500, 267.800], ["M9", 332.500, 269.400], ["M9", 332.500, 271.000], ["M9", 332.500, 272.600], ["M9", 332.500, 274.200], ["M9", 332.500, 275.800], ["M9", 332.500, 277.400], ["M9", 332.500, 279.000], ["M9", 332.500, 280.600], ["M9", 332.500, 282.200], ["M9", 322.500, 267.800], ["M9", 322.500, 269.400], ["M9", 322.500, 271.000], ["M9", 322.500, 272.600], ["M9", 322.500, 274.200], ["M9", 322.500, 275.800], ["M9", 322.500, 277.400], ["M9", 322.500, 279.000], ["M9", 322.500, 280.600], ["M9", 322.500, 282.200], ["M9", 382.500, 17.800], ["M9", 382.500, 19.400], ["M9", 382.500, 21.000], ["M9", 382.500, 22.600], ["M9", 382.500, 24.200], ["M9", 382.500, 25.800], ["M9", 382.500, 27.400], ["M9", 382.500, 29.000], ["M9", 382.500, 30.600], ["M9", 382.500, 32.200], ["M9", 372.500, 17.800], ["M9", 372.500, 19.400], ["M9", 372.500, 21.000], ["M9", 372.500, 22.600], ["M9", 372.500, 24.200], ["M9", 372.500, 25.800], ["M9", 372.500, 27.400], ["M9", 372.500, 29.000], ["M9", 372.500, 30.600], ["M9", 372.500, 32.200], ["M9", 382.500, 117.800], ["M9", 382.500, 119.400], ["M9", 382.500, 121.000], ["M9", 382.500, 122.600], ["M9", 382.500, 124.200], ["M9", 382.500, 125.800], ["M9", 382.500, 127.400], ["M9", 382.500, 129.000], ["M9", 382.500, 130.600], ["M9", 382.500, 132.200], ["M9", 372.500, 117.800], ["M9", 372.500, 119.400], ["M9", 372.500, 121.000], ["M9", 372.500, 122.600], ["M9", 372.500, 124.200], ["M9", 372.500, 125.800], ["M9", 372.500, 127.400], ["M9", 372.500, 129.000], ["M9", 372.500, 130.600], ["M9", 372.500, 132.200], ["M9", 382.500, 217.800], ["M9", 382.500, 219.400], ["M9", 382.500, 221.000], ["M9", 382.500, 222.600], ["M9", 382.500, 224.200], ["M9", 382.500, 225.800], ["M9", 382.500, 227.400], ["M9", 382.500, 229.000], ["M9", 382.500, 230.600], ["M9", 382.500, 232.200], ["M9", 372.500, 217.800], ["M9", 372.500, 219.400], ["M9", 372.500, 221.000], ["M9", 372.500, 222.600], ["M9", 372.500, 224.200], ["M9", 372.500, 225.800], ["M9", 372.500, 227.400], ["M9", 372.500, 229.000], ["M9", 372.500, 230.600], ["M9", 372.500, 232.200], ["M9", 432.500, 67.800], ["M9", 432.500, 69.400], ["M9", 432.500, 71.000], ["M9", 432.500, 72.600], ["M9", 432.500, 74.200], ["M9", 432.500, 75.800], ["M9", 432.500, 77.400], ["M9", 432.500, 79.000], ["M9", 432.500, 80.600], ["M9", 432.500, 82.200], ["M9", 422.500, 67.800], ["M9", 422.500, 69.400], ["M9", 422.500, 71.000], ["M9", 422.500, 72.600], ["M9", 422.500, 74.200], ["M9", 422.500, 75.800], ["M9", 422.500, 77.400], ["M9", 422.500, 79.000], ["M9", 422.500, 80.600], ["M9", 422.500, 82.200], ["M9", 432.500, 167.800], ["M9", 432.500, 169.400], ["M9", 432.500, 171.000], ["M9", 432.500, 172.600], ["M9", 432.500, 174.200], ["M9", 432.500, 175.800], ["M9", 432.500, 177.400], ["M9", 432.500, 179.000], ["M9", 432.500, 180.600], ["M9", 432.500, 182.200], ["M9", 422.500, 167.800], ["M9", 422.500, 169.400], ["M9", 422.500, 171.000], ["M9", 422.500, 172.600], ["M9", 422.500, 174.200], ["M9", 422.500, 175.800], ["M9", 422.500, 177.400], ["M9", 422.500, 179.000], ["M9", 422.500, 180.600], ["M9", 422.500, 182.200], ["M9", 432.500, 267.800], ["M9", 432.500, 269.400], ["M9", 432.500, 271.000], ["M9", 432.500, 272.600], ["M9", 432.500, 274.200], ["M9", 432.500, 275.800], ["M9", 432.500, 277.400], ["M9", 432.500, 279.000], ["M9", 432.500, 280.600], ["M9", 432.500, 282.200], ["M9", 422.500, 267.800], ["M9", 422.500, 269.400], ["M9", 422.500, 271.000], ["M9", 422.500, 272.600], ["M9", 422.500, 274.200], ["M9", 422.500, 275.800], ["M9", 422.500, 277.400], ["M9", 422.500, 279.000], ["M9", 422.500, 280.600], ["M9", 422.500, 282.200], ["M9", 482.500, 17.800], ["M9", 482.500, 19.400], ["M9", 482.500, 21.000], ["M9", 482.500, 22.600], ["M9", 482.500, 24.200], ["M9", 482.500, 25.800], ["M9", 482.500, 27.400], ["M9", 482.500, 29.000], ["M9", 482.500, 30.600], ["M9", 482.500, 32.200], ["M9", 472.500, 17.800], ["M9", 472.500, 19.400], ["M9", 472.500, 21.000], ["M9", 472.500, 22.600], ["M9", 472.500, 24.200], ["M9", 472.500, 25.800], ["M9", 472.500, 27.400], ["M9", 472.500, 29.000], ["M9", 472.500, 30.600], ["M9", 472.500, 32.200], ["M9", 482.500, 117.800], ["M9", 482.500, 119.400], ["M9", 482.500, 121.000], ["M9", 482.500, 122.600], ["M9", 482.500, 124.200], ["M9", 482.500, 125.800], ["M9", 482.500, 127.400], ["M9", 482.500, 129.000], ["M9", 482.500, 130.600], ["M9", 482.500, 132.200], ["M9", 472.500, 117.800], ["M9", 472.500, 119.400], ["M9", 472.500, 121.000], ["M9", 472.500, 122.600], ["M9", 472.500, 124.200], ["M9", 472.500, 125.800], ["M9", 472.500, 127.400], ["M9", 472.500, 129.000], ["M9", 472.500, 130.600], ["M9", 472.500, 132.200], ["M9", 482.500, 217.800], ["M9", 482.500, 219.400], ["M9", 482.500, 221.000], ["M9", 482.500, 222.600], ["M9", 482.500, 224.200], ["M9", 482.500, 225.800], ["M9", 482.500, 227.400], ["M9", 482.500, 229.000], ["M9", 482.500, 230.600], ["M9", 482.500, 232.200], ["M9", 472.500, 217.800], ["M9", 472.500, 219.400], ["M9", 472.500, 221.000], ["M9", 472.500, 222.600], ["M9", 472.500, 224.200], ["M9", 472.500, 225.800], ["M9", 472.500, 227.400], ["M9", 472.500, 229.000], ["M9", 472.500, 230.600], ["M9", 472.500, 232.200], ["M9", 532.500, 67.800], ["M9", 532.500, 69.400], ["M9", 532.500, 71.000], ["M9", 532.500, 72.600], ["M9", 532.500, 74.200], ["M9", 532.500, 75.800], ["M9", 532.500, 77.400], ["M9", 532.500, 79.000], ["M9", 532.500, 80.600], ["M9", 532.500, 82.200], ["M9", 522.500, 67.800], ["M9", 522.500, 69.400], ["M9", 522.500, 71.000], ["M9", 522.500, 72.600], ["M9", 522.500, 74.200], ["M9", 522.500, 75.800], ["M9", 522.500, 77.400], ["M9", 522.500, 79.000], ["M9", 522.500, 80.600], ["M9", 522.500, 82.200], ["M9", 532.500, 167.800], ["M9", 532.500, 169.400], ["M9", 532.500, 171.000], ["M9", 532.500, 172.600], ["M9", 532.500, 174.200], ["M9", 532.500, 175.800], ["M9", 532.500, 177.400], ["M9", 532.500, 179.000], ["M9", 532.500, 180.600], ["M9", 532.500, 182.200], ["M9", 522.500, 167.800], ["M9", 522.500, 169.400], ["M9", 522.500, 171.000], ["M9", 522.500, 172.600], ["M9", 522.500, 174.200], ["M9", 522.500, 175.800], ["M9", 522.500, 177.400], ["M9", 522.500, 179.000], ["M9", 522.500, 180.600], ["M9", 522.500, 182.200], ["M9", 532.500, 267.800], ["M9", 532.500, 269.400], ["M9", 532.500, 271.000], ["M9", 532.500, 272.600], ["M9", 532.500, 274.200], ["M9", 532.500, 275.800], ["M9", 532.500, 277.400], ["M9", 532.500, 279.000], ["M9", 532.500, 280.600], ["M9", 532.500, 282.200], ["M9", 522.500, 267.800], ["M9", 522.500, 269.400], ["M9", 522.500, 271.000], ["M9", 522.500, 272.600], ["M9", 522.500, 274.200], ["M9", 522.500, 275.800], ["M9", 522.500, 277.400], ["M9", 522.500, 279.000], ["M9", 522.500, 280.600], ["M9", 522.500, 282.200], ["M9", 582.500, 17.800], ["M9", 582.500, 19.400], ["M9", 582.500, 21.000], ["M9", 582.500, 22.600], ["M9", 582.500, 24.200], ["M9", 582.500, 25.800], ["M9", 582.500, 27.400], ["M9", 582.500, 29.000], ["M9", 582.500, 30.600], ["M9", 582.500, 32.200], ["M9", 572.500, 17.800], ["M9", 572.500, 19.400], ["M9", 572.500, 21.000], ["M9", 572.500, 22.600], ["M9", 572.500, 24.200], ["M9", 572.500, 25.800], ["M9", 572.500, 27.400], ["M9", 572.500, 29.000], ["M9", 572.500, 30.600], ["M9", 572.500, 32.200], ["M9", 582.500, 117.800], ["M9", 582.500, 119.400], ["M9", 582.500, 121.000], ["M9", 582.500, 122.600], ["M9", 582.500, 124.200], ["M9", 582.500, 125.800], ["M9", 582.500, 127.400], ["M9", 582.500, 129.000], ["M9", 582.500, 130.600], ["M9", 582.500, 132.200], ["M9", 572.500, 117.800], ["M9", 572.500, 119.400], ["M9", 572.500, 121.000], ["M9", 572.500, 122.600], ["M9", 572.500, 124.200], ["M9", 572.500, 125.800], ["M9", 572.500, 127.400], ["M9", 572.500, 129.000], ["M9", 572.500, 130.600], ["M9", 572.500, 132.200], ["M9", 582.500, 217.800], ["M9", 582.500, 219.400], ["M9", 582.500, 221.000], ["M9", 582.500, 222.600], ["M9", 582.500, 224.200], ["M9", 582.500, 225.800], ["M9", 582.500, 227.400], ["M9", 582.500, 229.000], ["M9", 582.500, 230.600], ["M9", 582.500, 232.200], ["M9", 572.500, 217.800], ["M9", 572.500, 219.400], ["M9", 572.500, 221.000], ["M9", 572.500, 222.600], ["M9", 572.500, 224.200], ["M9", 572.500, 225.800], ["M9", 572.500, 227.400], ["M9", 572.500, 229.000], ["M9", 572.500, 230.600], ["M9", 572.500, 232.200]]
 # end bump sources
 
 # ----------------------------------------------------------------------------
