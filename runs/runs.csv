@@ -16,3 +16,5 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 015,ormara_slice,global route,22288,54.0,0.0,10.1,61,n/a,5090.8,clock tree of SLVT buffers (insertion 242.1 ps and skew 58.3 ps at global route),015_slice_groute.rst
 016,ormara_slice,detailed route,22288,93.6,0.0,9.9,61,0,5077.5,hold repaired after routing on extracted wires (1250 buffers); sign-off figures at SS and FF; overflow of the global route,016_slice_route.rst
 017,ormara_slice,sign-off,22288,93.6,0.0,9.9,61,0,5077.5,third sign-off run with the buffer's flag arrays listed as moved registers: SIGNOFF PASS,016_slice_route.rst
+018,ormara_mc,detailed route,36541,114.5,0.0,12.8,16,0,5715.0,routed slice views; trunk and H-tree by script; gated trees first; window balance by one buffer; cells without taps and fill,018_top_route.rst
+019,ormara_mc,sign-off,36541,114.2,0.0,12.3,16,0,5715.0,first whole sign-off of the top: failed on the VSS drop (1.84%) and the missing record row,019_top_signoff.rst
