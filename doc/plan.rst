@@ -424,6 +424,9 @@ with M8 and M9 for power only.
 VDD and VSS bumps alternate in a checkerboard on a 50 um grid starting
 at (25, 25) um, at every site whose 16 um pad lies inside the die, and
 each feeds the M9 straps under its pad.
+The M9 straps (1.6 um wide, 10 um apart for each net) stand 2.5 and
+7.5 um from every bump column, so that each pad covers two straps of
+its own net over its whole length.
 
 7.2 IR drop budget
 ------------------
