@@ -18,3 +18,4 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 017,ormara_slice,sign-off,22288,93.6,0.0,9.9,61,0,5077.5,third sign-off run with the buffer's flag arrays listed as moved registers: SIGNOFF PASS,016_slice_route.rst
 018,ormara_mc,detailed route,36541,114.5,0.0,12.8,16,0,5715.0,routed slice views; trunk and H-tree by script; gated trees first; window balance by one buffer; cells without taps and fill,018_top_route.rst
 019,ormara_mc,sign-off,36541,114.2,0.0,12.3,16,0,5715.0,first whole sign-off of the top: failed on the VSS drop (1.84%) and the missing record row,019_top_signoff.rst
+020,ormara_mc,sign-off,36541,113.7,0.0,12.3,16,0,5353.5,M9 straps on the bump columns and bumps fed over their pads: SIGNOFF PASS at both levels (slice rerun with the new bench cases),020_top_signoff.rst
