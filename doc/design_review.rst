@@ -128,8 +128,8 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - One arrival window for every sink of both levels (470 to 560 ps
        at the slow corner).
      - flat insertion-delay and skew script at each corner and mode
-       (make clock-window) on the routed design of run 019: 451.4 to
-       516.2 ps at the slow corner (skew 64.8 ps), 306.3 to 358.6 ps at
+       (make clock-window) on the routed design of run 020: 451.4 to
+       516.2 ps at the slow corner (skew 64.8 ps), 306.3 to 358.5 ps at
        the fast one (skew 52.2 ps)
    * - B3
      - Four queue entries just cover a four-cycle credit loop, so a
@@ -153,7 +153,9 @@ Bench runs are named by their ``+test`` plusarg, models by their file.
      - Run-time copies of the SRAM views with timing unchanged and power
        set to the estimates.
      - SRAM view script and its own check, seen to fail on the kit's
-       views; IR runs still open
+       views; the power and drop checks of run 020 on these views (slice
+       19.14 mW, 0.294% drop; top 1.42% drop, IR sum 2.146% at 1.25
+       times the power)
 
 2. Second reading
 =================

@@ -352,15 +352,15 @@ slice's own insertion (165 to 206 ps at the slow corner), which is
 written beside the slice's timing views.
 After the tree, buffers ahead of the tap move the top's window onto the
 slices' until the two centres lie within 10 ps.
-The table below gives the flat figures of the routed design (run 019).
+The table below gives the flat figures of the routed design (run 020).
 
-.. table:: Flat clock arrival, run 019
+.. table:: Flat clock arrival, run 020
 
    ==========  =================  ============  =========
    Corner      Window             Insertion     Skew
    ==========  =================  ============  =========
    Slow        451.4 to 516.2 ps  516.2 ps      64.8 ps
-   Fast        306.3 to 358.6 ps  358.6 ps      52.2 ps
+   Fast        306.3 to 358.5 ps  358.5 ps      52.2 ps
    ==========  =================  ============  =========
 
 Both modes give the same figures, since a clock gate delays the clock
