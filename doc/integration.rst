@@ -21,9 +21,13 @@ checkout.
    Liberty                ormara_mc and ormara_slice at the slow, typical
                           and fast corners, each written in its own session
    Netlist                Final Verilog of both levels
-   SPEF                   Extracted parasitics of both levels, each corner
-   SDC                    func and scan_shift modes of both levels
+   SPEF                   Extracted parasitics of both levels, from the one
+                          set of extraction rules that serves every corner
+   SDC                    func and scan_shift modes of both levels, written
+                          out flat as the timer reads them behind the tree
    =====================  ==================================================
+
+All of them are collected in ``build/handoff``.
 
 Every figure that rests on the SRAM macros' abstract views (timing of
 the SRAM pins, SRAM power and therefore IR drop) is an estimate.
@@ -39,9 +43,11 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured insertion delay at each corner is given with the timing
-results and must be used by the clock owner to balance the DRAM
-controller's tree against it.
+The measured window is 451.4 to 516.2 ps at the slow corner and 306.3
+to 358.5 ps at the fast corner (run 020), and the Liberty views of
+ormara_mc give the insertion delay as clock tree path arcs.
+The clock owner must balance the DRAM controller's tree against these
+figures.
 
 ring_clk is asynchronous to core_clk.
 Every crossing between the two is made by two-stage synchronizers in
