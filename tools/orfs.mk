@@ -199,12 +199,24 @@ SLICE_CORNERS      := slow typical fast
 SLICE_ABSTRACT     := $(SLICE_ABSTRACT_DIR)/ormara_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/ormara_slice_$(corner).lib)
 
-$(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb flow/ormara_slice/abstract.tcl
-	for corner in $(SLICE_CORNERS); do \
-	  (cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
-	    ABSTRACT_DB=$(ormara_slice_RESULTS)/3_3_place_gp.odb ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
-	    CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
+# $(1) flow call, $(2) its work folder, $(3) database, $(4) SPEF or none,
+# $(5) folder, $(6) corners, $(7) further variables. The views are written
+# into a staging folder and copied over only where their content changed,
+# so that the flows that read them follow content and not file dates.
+define write_views
+	rm -rf $(5)/staging
+	for corner in $(6); do \
+	  (cd $(2) && $(1) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl ABSTRACT_DB=$(3) ABSTRACT_SPEF=$(4) \
+	    ABSTRACT_DIR=$(5)/staging CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner $(7)) || exit 1; \
 	done
+	for file in $(5)/staging/*; do \
+	  cmp -s $$file $(5)/$$(basename $$file) || cp $$file $(5)/ || exit 1; \
+	done
+	rm -rf $(5)/staging
+endef
+
+$(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb flow/abstract.tcl
+	$(call write_views,$(ormara_slice_ORFS),$(ormara_slice_WORK),$(ormara_slice_RESULTS)/3_3_place_gp.odb,,$(SLICE_ABSTRACT_DIR),$(SLICE_CORNERS))
 
 # Views of the routed slice for the top, from its final database and
 # extracted wires, one session a corner, with the clock insertion inside
@@ -212,12 +224,8 @@ $(SLICE_ABSTRACT) &: $(ormara_slice_RESULTS)/3_3_place_gp.odb flow/ormara_slice/
 SLICE_VIEWS := $(SLICE_FINAL)/ormara_slice.lef $(SLICE_FINAL)/clock_insertion_slow.txt \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/ormara_slice_$(corner).lib)
 
-$(SLICE_VIEWS) &: $(SLICE_FINAL)/ormara_slice.odb $(SLICE_FINAL)/ormara_slice.spef flow/ormara_slice/abstract.tcl
-	for corner in $(SLICE_CORNERS); do \
-	  (cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ormara_slice/abstract.tcl \
-	    ABSTRACT_DB=$(SLICE_FINAL)/ormara_slice.odb ABSTRACT_SPEF=$(SLICE_FINAL)/ormara_slice.spef \
-	    ABSTRACT_DIR=$(SLICE_FINAL) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
-	done
+$(SLICE_VIEWS) &: $(SLICE_FINAL)/ormara_slice.odb $(SLICE_FINAL)/ormara_slice.spef flow/abstract.tcl
+	$(call write_views,$(ormara_slice_ORFS),$(ormara_slice_WORK),$(SLICE_FINAL)/ormara_slice.odb,$(SLICE_FINAL)/ormara_slice.spef,$(SLICE_FINAL),$(SLICE_CORNERS),ABSTRACT_INSERTION=1)
 
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS)
@@ -289,3 +297,43 @@ $(TOP_FINAL)/ormara_mc.png: $(TOP_FINAL)/ormara_mc.def flow/picture.tcl
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
 	    $(SLICE_FINAL)/ormara_slice.lef" \
 	  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+
+# Views of the routed top for chip integration, one session a corner. The
+# top's typical corner list has no slice view, so it is given here.
+TOP_CORNERS := slow typical fast
+TOP_VIEWS   := $(TOP_FINAL)/ormara_mc.lef $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL)/ormara_mc_$(corner).lib)
+
+$(TOP_VIEWS) &: $(TOP_FINAL)/ormara_mc.odb $(TOP_FINAL)/ormara_mc.spef flow/abstract.tcl $(SLICE_VIEWS)
+	$(call write_views,$(ormara_mc_routed_ORFS),$(ormara_mc_routed_WORK),$(TOP_FINAL)/ormara_mc.odb,$(TOP_FINAL)/ormara_mc.spef,$(TOP_FINAL),$(TOP_CORNERS),ABSTRACT_EXTRA_LIBS_TYPICAL=$(SLICE_FINAL)/ormara_slice_typical.lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+# Constraints of each mode of both levels, written out flat behind the
+# built tree
+HANDOFF     := $(CURDIR)/build/handoff
+MODE_SDCS   := $(foreach level,ormara_slice ormara_mc,$(foreach mode,func scan_shift,$(HANDOFF)/$(level)_$(mode).sdc))
+
+$(HANDOFF)/ormara_slice_%.sdc: constraints/ormara_slice_%.sdc constraints/ormara_slice.sdc $(SLICE_FINAL)/ormara_slice.odb flow/write_mode_sdc.tcl
+	mkdir -p $(@D)
+	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl \
+	  MODE_DB=$(SLICE_FINAL)/ormara_slice.odb MODE_SDC=$(CURDIR)/$< MODE_OUT=$@ RUN_LOG_NAME_STEM=mode_sdc_$*
+
+$(HANDOFF)/ormara_mc_%.sdc: constraints/ormara_mc_%.sdc constraints/ormara_mc.sdc $(TOP_FINAL)/ormara_mc.odb flow/write_mode_sdc.tcl
+	mkdir -p $(@D)
+	cd $(ormara_mc_routed_WORK) && $(ormara_mc_routed_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl \
+	  MODE_DB=$(TOP_FINAL)/ormara_mc.odb MODE_SDC=$(CURDIR)/$< MODE_OUT=$@ RUN_LOG_NAME_STEM=mode_sdc_$*
+
+# Hand-off views of both levels in one folder
+.PHONY: handoff
+handoff: final-slice final-top
+	$(MAKE) --no-print-directory $(TOP_VIEWS) $(MODE_SDCS)
+	mkdir -p $(HANDOFF)
+	for level in ormara_slice ormara_mc; do \
+	  folder=$(CURDIR)/build/$$level/final; \
+	  for file in $$level.gds $$level.lef $$level.v $$level.spef \
+	      $(foreach corner,slow typical fast,$$level_$(corner).lib); do \
+	    cmp -s $$folder/$$file $(HANDOFF)/$$file || cp $$folder/$$file $(HANDOFF)/ || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF)
