@@ -34,6 +34,26 @@ restage = @digest=$$(cat $(2) | sha256sum | cut -c1-16); \
 # One level's flow
 # ----------------------------------------------------------------------------
 
+# Picture of a DEF: $(1) DEF, $(2) image, $(3) further LEFs, $(4) further
+# variables
+picture = QT_QPA_PLATFORM=offscreen VIEW_DEF=$(1) VIEW_IMAGE=$(2) $(4) \
+  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(3)" \
+  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+
+# Fill, final report and GDS merge of a level, and copies of its final
+# files: $(1) flow call, $(2) work folder, $(3) results, $(4) folder of the
+# copies, $(5) design. A copy is replaced only when its content changed.
+define finish_level
+	$(1) finish
+	cd $(2) && $(1) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
+	mkdir -p $(4)
+	for kind in odb def v sdc spef gds; do \
+	  cmp -s $(3)/6_final.$$kind $(4)/$(5).$$kind || cp $(3)/6_final.$$kind $(4)/$(5).$$kind || exit 1; \
+	done
+endef
+
 # $(1) name of the run, $(2) netlist, $(3) constraints, $(4) design (the
 # name of the run unless given), $(5) work folder under build/DESIGN (flow
 # unless given), $(6) further flow variables
@@ -109,12 +129,7 @@ $(1)-flow-check: $(1)-review
 	test $$$$status -eq 0 && echo "flow check: $(1) clean"; exit $$$$status
 
 $$($(1)_WORK)/placed.png: $$($(1)_WORK)/placed.def
-	QT_QPA_PLATFORM=offscreen VIEW_DEF=$$< VIEW_IMAGE=$$@ \
-	  TECH_LEF=$$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$$(wildcard $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
-	    $$(EXTRA_PICTURE_LEFS)" \
-	  $$(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+	$$(call picture,$$<,$$@,$$(EXTRA_PICTURE_LEFS))
 endef
 
 # Messages that the flow check stops on
@@ -174,23 +189,12 @@ route-slice: groute-slice
 	$(ormara_slice_ORFS) $(ormara_slice_RESULTS)/5_2_route.odb
 
 final-slice: route-slice
-	$(ormara_slice_ORFS) finish
-	cd $(ormara_slice_WORK) && $(ormara_slice_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
-	  REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
-	mkdir -p $(SLICE_FINAL)
-	for kind in odb def v sdc spef gds; do \
-	  cmp -s $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || \
-	    cp $(ormara_slice_RESULTS)/6_final.$$kind $(SLICE_FINAL)/ormara_slice.$$kind || exit 1; \
-	done
+	$(call finish_level,$(ormara_slice_ORFS),$(ormara_slice_WORK),$(ormara_slice_RESULTS),$(SLICE_FINAL),ormara_slice)
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory $(SLICE_FINAL)/ormara_slice.png
 
 $(SLICE_FINAL)/ormara_slice.png: $(SLICE_FINAL)/ormara_slice.def
-	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ \
-	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" \
-	  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+	$(call picture,$<,$@,)
 
 # Early abstract of the placed slice for the top's floorplan, one session a
 # corner
@@ -280,23 +284,11 @@ route-top: groute-top
 	$(ormara_mc_routed_ORFS) $(ormara_mc_routed_RESULTS)/5_2_route.odb
 
 final-top: route-top
-	$(ormara_mc_routed_ORFS) finish
-	cd $(ormara_mc_routed_WORK) && $(ormara_mc_routed_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl \
-	  REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
-	mkdir -p $(TOP_FINAL)
-	for kind in odb def v sdc spef gds; do \
-	  cmp -s $(ormara_mc_routed_RESULTS)/6_final.$$kind $(TOP_FINAL)/ormara_mc.$$kind || \
-	    cp $(ormara_mc_routed_RESULTS)/6_final.$$kind $(TOP_FINAL)/ormara_mc.$$kind || exit 1; \
-	done
+	$(call finish_level,$(ormara_mc_routed_ORFS),$(ormara_mc_routed_WORK),$(ormara_mc_routed_RESULTS),$(TOP_FINAL),ormara_mc)
 	$(MAKE) --no-print-directory $(TOP_FINAL)/ormara_mc.png
 
 $(TOP_FINAL)/ormara_mc.png: $(TOP_FINAL)/ormara_mc.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen VIEW_DEF=$< VIEW_IMAGE=$@ VIEW_NETS=1 \
-	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
-	    $(SLICE_FINAL)/ormara_slice.lef" \
-	  $(PICTURE_EXE) -exit $(CURDIR)/flow/picture.tcl
+	$(call picture,$<,$@,$(SLICE_FINAL)/ormara_slice.lef,VIEW_NETS=1)
 
 # Views of the routed top for chip integration, one session a corner. The
 # top's typical corner list has no slice view, so it is given here.
