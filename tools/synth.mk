@@ -7,6 +7,9 @@ synth_saved_goal := $(.DEFAULT_GOAL)
 
 SYNTH_THREADS ?= 4
 
+# The synthesis script reads the kit's libraries from the flow's platform
+export FLOW_HOME ?= /opt/orfs/flow
+
 SLICE_SYNTH_DIR := build/ormara_slice/synth
 TOP_SYNTH_DIR   := build/ormara_mc/synth
 
