@@ -95,3 +95,10 @@ analysed.
 - The DRC deck ran on a fifth of the top's windows and on 36 of the
   slice's 169; other draws were not run.
 - The IR figures rest on the abstract SRAM power and are estimates.
+- Global routing still leaves GCell edges one or two tracks over their
+  adjusted capacity, all with free tracks: 53 in the slice (in its third
+  SRAM channel, where D2 and D3 face each other) and 16 in the top (at
+  the spine's centre). A trial that held the slice's two shared channels
+  to 50% cell density stopped in legalization, since that blockage
+  covers the rows' fixed taps and end caps (DPL-0033), and was not
+  pursued; detailed routing is clean at both levels.
