@@ -44,14 +44,17 @@ picture = QT_QPA_PLATFORM=offscreen VIEW_DEF=$(1) VIEW_IMAGE=$(2) $(4) \
 
 # Fill, final report and GDS merge of a level, and copies of its final
 # files: $(1) flow call, $(2) work folder, $(3) results, $(4) folder of the
-# copies, $(5) design. A copy is replaced only when its content changed.
+# copies, $(5) design. A copy is replaced only when its content changed;
+# the flow merges the GDS on every call, with new time stamps, so those
+# are not compared.
 define finish_level
 	$(1) finish
 	cd $(2) && $(1) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl REVIEW_STAGE=6_final RUN_LOG_NAME_STEM=final_review
 	mkdir -p $(4)
-	for kind in odb def v sdc spef gds; do \
+	for kind in odb def v sdc spef; do \
 	  cmp -s $(3)/6_final.$$kind $(4)/$(5).$$kind || cp $(3)/6_final.$$kind $(4)/$(5).$$kind || exit 1; \
 	done
+	$(PYTHON) scripts/gds_same.py $(3)/6_final.gds $(4)/$(5).gds || cp $(3)/6_final.gds $(4)/$(5).gds
 endef
 
 # $(1) name of the run, $(2) netlist, $(3) constraints, $(4) design (the
