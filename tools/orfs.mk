@@ -326,8 +326,8 @@ handoff: final-slice final-top
 	mkdir -p $(HANDOFF)
 	for level in ormara_slice ormara_mc; do \
 	  folder=$(CURDIR)/build/$$level/final; \
-	  for file in $$level.gds $$level.lef $$level.v $$level.spef \
-	      $(foreach corner,slow typical fast,$$level_$(corner).lib); do \
+	  for file in $${level}.gds $${level}.lef $${level}.v $${level}.spef \
+	      $(foreach corner,slow typical fast,$${level}_$(corner).lib); do \
 	    cmp -s $$folder/$$file $(HANDOFF)/$$file || cp $$folder/$$file $(HANDOFF)/ || exit 1; \
 	  done; \
 	done
