@@ -142,3 +142,18 @@ ir-sum:
 	  --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
 
 own-checks: scan-shift vt-share clock-window flat-timing ir-sum
+
+# Drop maps of both rails at both levels from the sign-off's drop checks;
+# in the top's map each slice is the one point that the top feeds it at
+IR_MAPS = build/checks/ir_maps
+
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	for net in VDD VSS; do \
+	  ground=$$( [ $$net = VSS ] && echo --ground ); \
+	  $(PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_SLICE)/ir/$$net.voltage.csv $$ground \
+	    --die 128.15 120.15 --pixels 480 --out $(IR_MAPS)/ormara_slice_$$net.png || exit 1; \
+	  $(PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_TOP)/ir/$$net.voltage.csv $$ground \
+	    --die 602.6 301.3 --pixels 900 --mark 'u_slice*' --out $(IR_MAPS)/ormara_mc_$$net.png || exit 1; \
+	done

@@ -89,7 +89,43 @@ analysed.
    :width: 600
    :alt: The routed top of run 020
 
-4. Not checked
+4. IR maps
+==========
+
+The maps below show the static drop of each rail at both levels on the
+workload, from the sign-off's drop checks (``make ir-maps``).
+Each pixel takes the worst drop of the cell pins under it, from blue at
+no drop through green and yellow to red at the map's worst point.
+In the top's maps each slice is the one point at its centre that the
+top's analysis feeds it at, and the slice's own drop comes on top of it.
+The drops rest on the abstract SRAM power and are estimates.
+
+.. table:: Worst drop of each map, run 020
+
+   =======  ======================  ======================
+   Level    VDD                     VSS
+   =======  ======================  ======================
+   Slice    2.06 mV (0.294%)        2.04 mV (0.292%)
+   Top      9.59 mV (1.370%)        9.97 mV (1.425%)
+   =======  ======================  ======================
+
+.. image:: img/020_ormara_slice_ir_VDD.png
+   :width: 240
+   :alt: Slice VDD drop
+
+.. image:: img/020_ormara_slice_ir_VSS.png
+   :width: 240
+   :alt: Slice VSS drop
+
+.. image:: img/020_ormara_mc_ir_VDD.png
+   :width: 600
+   :alt: Top VDD drop
+
+.. image:: img/020_ormara_mc_ir_VSS.png
+   :width: 600
+   :alt: Top VSS drop
+
+5. Not checked
 ==============
 
 - The DRC deck ran on a fifth of the top's windows and on 36 of the
