@@ -118,7 +118,7 @@ the eight slices among them), and 188,962 fill cells.
 
 The picture shows the top's signal wires: the spine between the two
 rows of slices, the host bus entering through the north row's centre
-channel, the AXI4 ports on the west and east edges, and the clock,
+channel, the AXI4 ports on the east edge, the ring on the west edge, and the clock,
 reset and scan pins at the southwest corner.
 
 5. Open
