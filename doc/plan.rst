@@ -436,8 +436,12 @@ power is 2.4% at the workload's power.
 That is shared as 0.8% inside a slice, fed at its pins, and 1.6% at the
 top, from the bumps to the slice pins.
 The project's scripts add the two for each slice in context.
-Straps are densest over the SRAM rows and at the clock root, and the
-clock buffers near the root are spread.
+Straps are densest over the SRAM rows, where each macro has M5 straps
+to its M4 supply stripes, and the trunk's clock buffers stand about 73 um
+apart.
+The top's own grid is uniform.
+In run 020 the top's largest drops lie at the slices' feed points (8.5
+to 10 mV), and the clock root shows no hot spot.
 
 7.3 SRAM power
 --------------
