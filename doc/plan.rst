@@ -440,7 +440,7 @@ Straps are densest over the SRAM rows, where each macro has M5 straps
 to its M4 supply stripes, and the trunk's clock buffers stand about 73 um
 apart.
 The top's own grid is uniform.
-In run 020 the top's largest drops lie at the slices' feed points (8.5
+In run 020 the top's largest drops lie at the slices' feed points (7.5
 to 10 mV), and the clock root shows no hot spot.
 
 7.3 SRAM power
