@@ -66,16 +66,3 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
 
-# ----------------------------------------------------------------------------
-# Register pairing
-# ----------------------------------------------------------------------------
-
-# The RTL comparison reads the fill and flush buffer's in_flight, engine
-# and waiting arrays as vectors in reverse slot order, because their slots
-# past the buffer depth are continuous assignments, and so pairs slot e
-# with slot 15 - e. The equivalence proof of the final netlist against the
-# RTL passes, so these registers and what they feed rest on the random
-# runs.
-[[retimed]]
-registers = ["u_buffer.in_flight*", "u_buffer.engine*", "u_buffer.waiting*"]
-reason    = "the RTL comparison pairs these per-entry flags in reverse slot order; the equivalence proof of the final netlist against the RTL passes"

@@ -80,15 +80,17 @@ module fill_flush_buffer
   output logic                      release_error
 );
 
-  // The arrays cover every value of an entry index. Slots past the depth
-  // read as free and zero, so no index can fall off the end at any depth.
+  // The arrays read by entry index cover every value of an index. Slots
+  // past the depth read as free and zero, so no index can fall off the end
+  // at any depth. The flags read only inside the entries are held at the
+  // depth, with no padded slots.
   localparam int DEPTH = BUFFER_DEPTH;
   localparam int SLOTS = 2 ** ENTRY_INDEX_W;
 
   entry_state_t           state        [SLOTS];
-  logic                   in_flight    [SLOTS];
-  logic                   waiting      [SLOTS];
-  logic                   engine       [SLOTS];
+  logic                   in_flight    [DEPTH];
+  logic                   waiting      [DEPTH];
+  logic                   engine       [DEPTH];
   logic                   requested    [SLOTS];
   logic                   from_release [SLOTS];
   logic [FUNC_W-1:0]      functions    [SLOTS];
@@ -532,9 +534,6 @@ module fill_flush_buffer
   // Slots past the depth
   for (genvar entry = DEPTH; entry < SLOTS; entry++) begin : g_slot
     assign state[entry]        = ENTRY_FREE;
-    assign in_flight[entry]    = 1'b0;
-    assign waiting[entry]      = 1'b0;
-    assign engine[entry]       = 1'b0;
     assign requested[entry]    = 1'b0;
     assign from_release[entry] = 1'b0;
     assign functions[entry]    = '0;
