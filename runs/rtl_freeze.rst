@@ -40,8 +40,13 @@ test, named in its commit and in the table below.
 
 .. table:: RTL changes after the freeze
 
-   ======  ======================================  ==========================
-   Commit  Reason                                  Change
-   ======  ======================================  ==========================
-   (none)
-   ======  ======================================  ==========================
+   =======  ====================================  ===========================
+   Commit   Reason                                Change
+   =======  ====================================  ===========================
+   1c4632e  The sign-off's RTL comparison paired  The buffer's in-flight,
+            the buffer's per-entry flags in       waiting and engine flags
+            reverse slot order, so the slice      are declared at the buffer
+            configuration listed them as moved    depth (12), without padded
+            registers and they rested on the      slots; the moved-register
+            random runs alone.                    entry is removed.
+   =======  ====================================  ===========================
