@@ -18,8 +18,8 @@ EQCHECK_SLICE_ST  ?= $(dir $(SLICE_NETLIST))stages
 EQCHECK_SLICE_RTL ?= $(call synth_design_files,designs/ormara_slice.json)
 EQCHECK_SLICE_JOB  = $(foreach lib,$(EQCHECK_LIBS) $(addprefix in/,$(notdir $(SRAM_VIEWS))),'$(lib)')
 
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SRAM_VIEWS)
+.PHONY: equivalence-slice
+equivalence-slice: $(SRAM_VIEWS)
 	@set -e; \
 	test -f $(EQCHECK_SLICE_NET) || { echo "eqcheck: no placed netlist $(EQCHECK_SLICE_NET)"; exit 1; }; \
 	work=$$(realpath -m build)/ormara_slice/flow/eqcheck; \
