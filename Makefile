@@ -57,18 +57,18 @@ check-floorplan: place-slice place-top
 	  --chains build/ormara_mc/flow/results/asap7/ormara_mc/base/scan_chains.txt \
 	  --extra-lef build/ormara_slice/flow/abstract/ormara_slice.lef
 
-check: ormara_slice-flow-check ormara_mc-flow-check eqcheck-slice check-floorplan
+check: ormara_slice-flow-check ormara_mc-flow-check equivalence-slice check-floorplan
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, a failed one too, and the last line counts them
-CI_STEPS = ci-bench ci-place ci-eqcheck ci-early ci-floorplan
+CI_STEPS = ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 ci-bench: bench
 ci-place: synth place-slice ormara_slice-flow-check place-top ormara_mc-flow-check
-ci-eqcheck: eqcheck-slice
+ci-equivalence: equivalence-slice
 ci-early: early
 ci-floorplan: check-floorplan
 
