@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_repair.tcl
-# Timing repair behind the built clock tree
+# Scan order and timing repair behind the built clock tree
 # ============================================================================
 
 # Port budgets count from the mean clock arrival at the registers, which
@@ -9,8 +9,22 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_RC_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+}
 estimate_parasitics -placement
 
-repair_timing_helper
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
+# Setup first. Hold misses may take the kit's hold cells (HB1 to HB4),
+# which the platform's small-cell rule bars, so that one cell serves where
+# two or three buffers would. Hold is repaired here only to CTS_HOLD_MARGIN, because the
+# estimated clock wires are not yet those of the routed tree, and the
+# routed, extracted design is repaired to the full margin.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -56,7 +56,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold is bought where the wires are known. The tree's estimate repairs
+# only real misses, global route only those beyond the estimate's error
+# (27 ps in run 015), and the routed, extracted design the full margin.
+export CTS_HOLD_MARGIN   = 0
+export HOLD_SLACK_MARGIN = -30
 
 # ----------------------------------------------------------------------------
 # Detailed route
