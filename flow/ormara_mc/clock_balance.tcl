@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Clock wires run on the upper layers, not at the platform's 51 ohm/um
-set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 estimate_parasitics -placement
 
 set review $::env(REPORTS_DIR)/clock_balance
@@ -194,16 +194,7 @@ if {abs([shift $window]) > $tolerance} {
 close $log
 
 # ----------------------------------------------------------------------------
-# Timing repair behind the tree
+# Scan order and timing repair behind the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree does, so the constraints are read again first
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
-estimate_parasitics -placement
-
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+source [file join [file dirname [info script]] .. cts_repair.tcl]

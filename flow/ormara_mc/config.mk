@@ -86,8 +86,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/ormara_mc/clock_balance.tcl
 export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_SL
 export TOP_BALANCE_TOLERANCE  = 10
 export TOP_BALANCE_LIMIT      = 16
-export TOP_CLOCK_RC_LAYER     = M5
-export HOLD_SLACK_MARGIN      = 10
+export CLOCK_RC_LAYER         = M5
+
+# Hold is bought where the wires are known, as in the slice
+export CTS_HOLD_MARGIN   = 0
+export HOLD_SLACK_MARGIN = -30
 
 # ----------------------------------------------------------------------------
 # Detailed route and final
