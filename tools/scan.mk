@@ -14,11 +14,12 @@ SCAN_KIT      := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_
 SCAN_CELLS    := $(SCAN_CELL_DIR)/cells_R.v $(SCAN_CELL_DIR)/cells_L.v $(SCAN_CELL_DIR)/cells_SL.v
 SCAN_MODELS   := $(CURDIR)/tb/models/fakeram_256x128.sv $(CURDIR)/tb/models/fakeram7_64x28.sv
 
-# The final netlists of both levels, and the chains as each was stitched
+# The final netlists of both levels, and the chains as each was re-ordered
+# behind its clock tree
 SCAN_SLICE_NETLIST ?= $(CURDIR)/build/ormara_slice/final/ormara_slice.v
-SCAN_SLICE_CHAINS  ?= $(CURDIR)/build/ormara_slice/flow/results/asap7/ormara_slice/base/scan_chains.txt
+SCAN_SLICE_CHAINS  ?= $(CURDIR)/build/ormara_slice/flow/results/asap7/ormara_slice/base/scan_chains_cts.txt
 SCAN_TOP_NETLIST   ?= $(CURDIR)/build/ormara_mc/final/ormara_mc.v
-SCAN_TOP_CHAINS    ?= $(CURDIR)/build/ormara_mc/routed/results/asap7/ormara_mc/base/scan_chains.txt
+SCAN_TOP_CHAINS    ?= $(CURDIR)/build/ormara_mc/routed/results/asap7/ormara_mc/base/scan_chains_cts.txt
 
 # ----------------------------------------------------------------------------
 # Cell models
