@@ -18,13 +18,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
-# Setup first. Hold misses may take the kit's hold cells (HB1 to HB4),
-# which the platform's small-cell rule bars, so that one cell serves where
-# two or three buffers would. Hold is repaired here only to CTS_HOLD_MARGIN, because the
+# Setup first. Hold is repaired here only to CTS_HOLD_MARGIN, because the
 # estimated clock wires are not yet those of the routed tree, and the
 # routed, extracted design is repaired to the full margin.
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source [file join [file dirname [info script]] hold_cells.tcl]
+hold_cells_only 1
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+hold_cells_only 0
 detailed_placement
 check_placement -verbose

@@ -38,10 +38,11 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 # Hold repair as an ECO
 # ----------------------------------------------------------------------------
 
-# The kit's hold cells serve where a buffer chain would
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+source [file join [file dirname [info script]] hold_cells.tcl]
+hold_cells_only 1
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+hold_cells_only 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

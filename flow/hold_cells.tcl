@@ -1,0 +1,24 @@
+# ============================================================================
+# hold_cells.tcl
+# Cells that hold repair may insert
+# ============================================================================
+
+# Hold repair takes the smallest buffer that helps and then strings more
+# behind it, so three HB1 cells (35 ps at the fast corner) stood where one
+# HB4 (34 ps, 58% of their area) serves. The kit's HB2 to HB4 hold cells,
+# which the platform's small-cell rule bars, are the only buffers that it
+# may insert. The proc is called with 0 after the repair to give the
+# buffers back to the later steps.
+proc hold_cells_only {on} {
+  set hold_cells  [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set small_cells [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* */BUFx4f_ASAP7_75t_*}]
+  set hb1_cells   [get_lib_cells */HB1xp67_ASAP7_75t_*]
+  if {$on} {
+    unset_dont_use $hold_cells
+    set_dont_use $small_cells
+    set_dont_use $hb1_cells
+  } else {
+    set_dont_use $hold_cells
+    unset_dont_use $small_cells
+  }
+}
