@@ -48,16 +48,42 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF for standard-cell area")
     parser.add_argument("--prefix", default="hold", help="name prefix of the repair's hold buffers")
+    parser.add_argument("--skip", action="append", default=[], help="hardened block kept out of the area")
+    parser.add_argument("--output-pin", action="append", default=[], help="output pin name of a block")
     arguments = parser.parse_args()
 
     instances = read_netlist(arguments.netlist)
     holds = {name for name in instances if re.match(re.escape(arguments.prefix) + r"\d+$", name)}
 
     loads = collections.defaultdict(list)
+    drivers = {}
+    outputs = set(arguments.output_pin)
     for name, (master, connections) in instances.items():
         for pin, net in connections.items():
-            if pin not in ("Y", "QN", "Q", "GCLK"):
+            if pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") or (master, pin) in outputs or pin in outputs:
+                drivers[net] = (name, master, pin)
+            else:
                 loads[net].append((name, master, pin))
+
+    # Source of each hold buffer, through the hold buffers ahead of it
+    sources = collections.Counter()
+    for name in holds:
+        net = instances[name][1].get("A")
+        for _ in range(1000):
+            driver = drivers.get(net)
+            if driver is None or driver[0] not in holds:
+                break
+            net = instances[driver[0]][1].get("A")
+        if driver is None:
+            sources["input port"] += 1
+        elif driver[1].startswith(("DFF", "SDF")):
+            sources["register"] += 1
+        elif driver[1].startswith("fakeram"):
+            sources["SRAM output"] += 1
+        elif driver[1] in arguments.skip:
+            sources["block output"] += 1
+        else:
+            sources["logic"] += 1
 
     classes = collections.Counter()
     masters = collections.Counter()
@@ -71,6 +97,8 @@ def main():
                 kinds.add("hold buffer")
             elif load_master.startswith("fakeram"):
                 kinds.add("SRAM input")
+            elif load_master in arguments.skip:
+                kinds.add("block input")
             elif pin == "SI":
                 kinds.add("scan input")
             elif load_master.startswith(("DFF", "SDF", "ASYNC")):
@@ -79,8 +107,8 @@ def main():
                 kinds.add("logic")
         if not kinds:
             kinds.add("output port or none")
-        for kind in ("hold buffer", "SRAM input", "scan input", "register data input", "logic",
-                     "output port or none"):
+        for kind in ("hold buffer", "SRAM input", "block input", "scan input", "register data input",
+                     "logic", "output port or none"):
             if kind in kinds:
                 classes[kind] += 1
                 break
@@ -89,6 +117,8 @@ def main():
     print("hold_buffers %d" % len(holds))
     for kind, count in classes.most_common():
         print("  drives %-22s %d" % (kind, count))
+    for kind, count in sources.most_common():
+        print("  fed by %-23s %d" % (kind, count))
     for master, count in masters.most_common():
         print("  cell %-28s %d" % (master, count))
     if arguments.lef:
@@ -96,7 +126,7 @@ def main():
         area = 0.0
         missing = set()
         for name, (master, _) in instances.items():
-            if master.startswith("fakeram") or master.startswith("TAPCELL") or master.startswith("FILLER"):
+            if master.startswith(("fakeram", "TAPCELL", "FILLER")) or master in arguments.skip:
                 continue
             if master not in widths:
                 missing.add(master)
