@@ -75,16 +75,14 @@ proc restitch_sweep {net} {
 # Chains as stitched
 # ----------------------------------------------------------------------------
 
-set chains {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-    lappend chains $index
-  }
+# The level's own chains, as the stitch made them. Other scan ports pass
+# through to blocks below.
+set chain_clocks [dict create]
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] clock index
+  dict set chain_clocks $index $clock
 }
-set chains [lsort -integer $chains]
-if {[llength $chains] == 0} {
-  error "scan restitch: no scan_in ports"
-}
+set chains [lsort -integer [dict keys $chain_clocks]]
 
 set report [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 puts $report "# chain scan_in scan_out clock flops parity"
@@ -96,7 +94,7 @@ foreach index $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
-  while {1} {
+  while {$net != "NULL"} {
     set loads [restitch_si_loads $net]
     if {[llength $loads] == 0} {
       break
@@ -111,11 +109,14 @@ foreach index $chains {
       error "scan restitch: chain $index does not end"
     }
   }
-  # The port may hang behind a port buffer or an inverter pair, whose input
-  # moves with the chain end
+  # The port may hang behind buffers and inverters that repair put there,
+  # some of them shared with the logic. The chain end moves at the last
+  # cell ahead of the port that serves the port alone with even parity.
   set end_sink $scan_out
+  set move_sink $scan_out
   set end_net [$scan_out getNet]
   set end_inversions 0
+  set shared 0
   while {$end_net != "NULL"} {
     set driver NULL
     foreach iterm [$end_net getITerms] {
@@ -126,17 +127,24 @@ foreach index $chains {
     if {$driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    if {[llength [$end_net getITerms]] - 1 + [llength [$end_net getBTerms]] != 1} {
+      set shared 1
+    }
     if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
       incr end_inversions
     }
     set end_sink [[$driver getInst] findITerm A]
     set end_net [$end_sink getNet]
+    if {!$shared && $end_inversions % 2 == 0} {
+      set move_sink $end_sink
+    }
+  }
+  if {[llength $flops] == 0 || $end_net == "NULL" || [[[lindex $flops end] findITerm QN] getNet] != $end_net} {
+    set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "its scan_in"}]
+    error "scan restitch: chain $index stops after [llength $flops] flops at $last, short of scan_out\[$index\]"
   }
   if {$end_inversions % 2} {
     error "scan restitch: scan_out\[$index\] is driven inverted"
-  }
-  if {$end_net == "NULL" || [[[lindex $flops end] findITerm QN] getNet] != $end_net} {
-    error "scan restitch: chain $index stops after [llength $flops] flops at [[lindex $flops end] getName], short of scan_out\[$index\] (net [expr {$end_net == "NULL" ? "none" : [$end_net getName]}])"
   }
 
   # ----------------------------------------------------------------------------
@@ -229,15 +237,16 @@ foreach index $chains {
     lappend old_nets [$si getNet]
     $si disconnect
   }
-  $end_sink disconnect
+  set move_net [$move_sink getNet]
+  $move_sink disconnect
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $end_sink connect $previous
-  foreach net [lsort -unique $old_nets] {
+  $move_sink connect $previous
+  foreach net [lsort -unique [concat $old_nets [list $move_net]]] {
     restitch_sweep $net
   }
 
@@ -253,7 +262,7 @@ foreach index $chains {
   incr total_steps $steps
   incr total_leaves [dict size $leaves]
 
-  set clock [lindex [split [lindex $::env(SCAN_CHAINS) [lsearch -glob $::env(SCAN_CHAINS) *:$index]] :] 0]
+  set clock [dict get $chain_clocks $index]
   set parity [expr {[llength $chain] % 2}]
   puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $clock [llength $chain] $parity"
   set stage 0
