@@ -55,8 +55,8 @@ multicycle paths on the scan ports outside shift mode: ``scan_in`` has
 no path but to SI pins, which only ``scan_en`` selects, and ``scan_out``
 is driven only from its chain's last register.
 
-Each level is compared with the chain file that its stitch wrote
-(``scan_chains.txt``).
+Each level is compared with the chain file that the re-order behind its
+clock tree wrote (``scan_chains_cts.txt``).
 Every listed chain must start at its listed ``scan_in``, and have the
 listed length, parity and flops in the listed order, and no scan flop of
 the level may be left off a chain.
@@ -258,7 +258,30 @@ It prints a row for each slice and rail and ``ir_sum_pct``, the worst
 scaled sum.
 The drops rest on the abstract SRAM power and are estimates.
 
-6. Faults the checks were seen to fail on
+6. Counts
+=========
+
+Two further scripts count what the sign-off does not total.
+Neither has a pass rule, and each stops with an error on input it
+cannot read.
+
+``hold_census.py`` reads a final netlist and counts the hold buffers
+that routing repair inserted (instances named ``hold`` and a number).
+Each is counted by the first cell ahead of it that is not a buffer or
+inverter (an input port, a register, other logic or a block output),
+and by the first load behind it that is not a hold buffer.
+It also sums the standard-cell area from the cells' LEF sizes, with the
+SRAMs, hardened blocks, taps and fill left out.
+
+``drc_coverage.py`` reads the output folders of several runs of the drc
+check, each drawn with its own ``--seed``, and counts the windows of the
+die that the deck ran on.
+Two cut windows with the same GDS content, time stamps aside, are one
+window.
+Each run must hold exactly as many distinct windows as its note says
+it ran, and all runs must count the same total.
+
+7. Faults the checks were seen to fail on
 =========================================
 
 Each check was run on the faulty inputs in the table below and failed.
@@ -277,4 +300,7 @@ Each check was run on the faulty inputs in the table below and failed.
                    parasitics
    Flat timing     The same                                                Negative setup and hold
    IR sum          ``tests/cases/ir_sum/over_limit`` (made up)             3.125% against 3%
+   Hold census     A netlist with no instances                             Stops: no instances
+   DRC coverage    A drc folder with one of its 36 windows removed         Stops: 35 files for 36 windows
+   DRC coverage    The same, with another window copied in its place       Stops: 35 distinct for 36
    ==============  ======================================================  ===============================

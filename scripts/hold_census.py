@@ -69,9 +69,10 @@ def main():
     sources = collections.Counter()
     for name in holds:
         net = instances[name][1].get("A")
+        # Through hold buffers and through plain buffers and inverters
         for _ in range(1000):
             driver = drivers.get(net)
-            if driver is None or driver[0] not in holds:
+            if driver is None or not (driver[0] in holds or driver[1].startswith(("BUF", "INV", "HB"))):
                 break
             net = instances[driver[0]][1].get("A")
         if driver is None:
