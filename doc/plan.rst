@@ -409,6 +409,41 @@ register, which drives the data SRAMs in the next cycle.
 Neither chains into the next SRAM within one cycle, and each leaves
 about 850 ps for logic and wire at the slow corner.
 
+6.5 Hold repair
+---------------
+
+Hold is repaired where the wires that decide it are known.
+Behind each level's tree the scan chains are re-ordered leaf by leaf,
+so that consecutive flops share a clock net and only the steps between
+leaves see skew.
+From each leaf a chain goes on to the nearest one, where each ps by
+which the next leaf is clocked later counts as 3 um of distance.
+The tree stage then repairs only hold misses on the estimated wires,
+global routing only misses beyond the 27 ps by which its clock estimate
+can err, and the routed, extracted design the full 10 ps margin.
+Repair inserts only the kit's hold cells HB2 to HB4, so that one cell
+serves where a chain of small buffers would.
+
+Two classes remain, and both follow from the budgets.
+Every input port may change at the mean clock arrival (a minimum delay
+of 0 in the limits), so a port register that is clocked later than
+the mean, or that carries the 5% late derate on a long clock path,
+needs delay at its input.
+A step between two leaves of a chain needs one hold cell where the
+capturing leaf is clocked late enough.
+The counts before and after are given in the table below (routed
+netlists, runs 020 and 021).
+
+.. table:: Hold buffers by level
+
+   ==========  ==========  ==========  =================================
+   Level       Run 020     Run 021     Largest classes in run 021
+   ==========  ==========  ==========  =================================
+   Slice       6,857       1,087       Input ports 369, chain steps 365
+   Top         6,297       1,042       Input ports 582, chain steps 266
+   Both        61,153      9,738
+   ==========  ==========  ==========  =================================
+
 7. Power
 ========
 
