@@ -439,9 +439,9 @@ netlists, runs 020 and 021).
    ==========  ==========  ==========  =================================
    Level       Run 020     Run 021     Largest classes in run 021
    ==========  ==========  ==========  =================================
-   Slice       6,857       1,087       Input ports 369, chain steps 365
-   Top         6,297       1,042       Input ports 582, chain steps 266
-   Both        61,153      9,738
+   Slice       6,857       1,076       Input ports 410, chain steps 349
+   Top         6,297       1,461       Input ports 1,060, chain steps 251
+   Both        61,153      10,069
    ==========  ==========  ==========  =================================
 
 7. Power
