@@ -281,7 +281,39 @@ window.
 Each run must hold exactly as many distinct windows as its note says
 it ran, and all runs must count the same total.
 
-7. Faults the checks were seen to fail on
+7. Workload activity
+====================
+
+The sign-off's bench may not reach inside the design, so its workload run
+prints only what the ports show.
+``scripts/workload_activity.sh`` builds the same bench with the probe
+``tests/workload_probe.sv`` bound into it and runs the workload once.
+The probe counts SRAM reads at the macros' enables and each engine's
+slots and states over the workload window, and prints them as figures
+(testbench notes, section 7).
+It fails the run when any slice's engine is out of its walk for a cycle
+of the window.
+
+.. code-block:: text
+
+   bash scripts/workload_activity.sh build/workload_activity 1
+
+8. Mutant proofs
+================
+
+``scripts/prove_mutant.py`` proves a slice mutant equivalent to the design
+at the slice's ports, by a miter of the original and the mutated RTL
+under shared inputs and shared SRAM read data.
+Its conditions are given in the testbench notes (section 8).
+It prints one line for each mutant, with the verdict and PASS or FAIL, and
+exits with 0 only when every verdict is the expected one.
+A control mutant must come out different.
+
+.. code-block:: text
+
+   make -f tests/mutant_proofs.mk mutant-proofs
+
+9. Faults the checks were seen to fail on
 =========================================
 
 Each check was run on the faulty inputs in the table below and failed.
@@ -303,4 +335,8 @@ Each check was run on the faulty inputs in the table below and failed.
    Hold census     A netlist with no instances                             Stops: no instances
    DRC coverage    A drc folder with one of its 36 windows removed         Stops: 35 files for 36 windows
    DRC coverage    The same, with another window copied in its place       Stops: 35 distinct for 36
+   Workload        The previous workload, whose window lay across          Engines walk 3,050 to 3,411
+   activity        staged resizes of 64 and 128 sets                       of 4,000 window cycles
+   Mutant proofs   Post-reset clear stepping by two                        Refuted in frame 2
+   Mutant proofs   Engine walk request stuck at 0                          Undecided after 29 minutes
    ==============  ======================================================  ===============================
