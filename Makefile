@@ -143,6 +143,37 @@ ir-sum:
 
 own-checks: scan-shift vt-share clock-window flat-timing ir-sum
 
+# Further draws of the drc check on the final layouts, each in a folder of
+# its own, and the share of each die's windows that the whole run and the
+# draws covered together
+DRC_SEEDS_SLICE ?= 2 3 4 5
+DRC_SEEDS_TOP   ?= 2 3 4
+DRC_DRAWS        = build/drc_draws
+
+.PHONY: drc-draws drc-coverage
+drc-draws:
+	for seed in $(DRC_SEEDS_SLICE); do \
+	  signoff run signoff/ormara_slice.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) \
+	    --out $(DRC_DRAWS)/ormara_slice_seed$$seed || exit 1; \
+	done
+	for seed in $(DRC_SEEDS_TOP); do \
+	  signoff run signoff/ormara_mc.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) \
+	    --out $(DRC_DRAWS)/ormara_mc_seed$$seed || exit 1; \
+	done
+	$(MAKE) --no-print-directory drc-coverage
+
+drc-coverage:
+	$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_SLICE) $(addprefix $(DRC_DRAWS)/ormara_slice_seed,$(DRC_SEEDS_SLICE))
+	$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_TOP) $(addprefix $(DRC_DRAWS)/ormara_mc_seed,$(DRC_SEEDS_TOP))
+
+# Static drop of the flat block, each slice opened up under the top's
+# grid, from both levels' sign-off results
+.PHONY: ir-context
+ir-context:
+	$(PYTHON) scripts/ir_context.py --top-run $(SIGNOFF_TOP) --slice-run $(SIGNOFF_SLICE) \
+	  --slice-lef build/ormara_slice/final/ormara_slice.lef --config signoff/ormara_mc.toml \
+	  --out build/ir_context/run --threads 4
+
 # Drop maps of both rails at both levels from the sign-off's drop checks;
 # in the top's map each slice is the one point that the top feeds it at
 IR_MAPS = build/checks/ir_maps
