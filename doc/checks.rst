@@ -286,8 +286,10 @@ it ran, and all runs must count the same total.
 
 The sign-off's bench may not reach inside the design, so its workload run
 prints only what the ports show.
-``scripts/workload_activity.sh`` builds the same bench with the probe
-``tests/workload_probe.sv`` bound into it and runs the workload once.
+``make workload-activity`` builds the same bench with the probe
+``tests/workload_probe.sv`` bound into it and runs the workload once in
+the simulator (the rule is kept with the other tool rules in
+``tools/activity.mk``).
 The probe counts SRAM reads at the macros' enables and each engine's
 slots and states over the workload window, and prints them as figures
 (testbench notes, section 7).
@@ -296,7 +298,7 @@ of the window.
 
 .. code-block:: text
 
-   bash scripts/workload_activity.sh build/workload_activity 1
+   make workload-activity ACTIVITY_SEED=1
 
 8. Mutant proofs
 ================

@@ -3,7 +3,7 @@
 // SRAM reads and engine slots over the workload window
 // ============================================================================
 
-// Compiled only by scripts/workload_activity.sh and never by the sign-off,
+// Compiled only by make workload-activity and never by the sign-off,
 // whose bench may not reach inside the design.
 
 module slice_probe
