@@ -19,22 +19,25 @@ ormara_mc,setup_slack_ns,0.113689
 ormara_mc,synth_cells,16087
 ormara_mc,timed_endpoints,35326
 ormara_mc,wire_length_um,607860
-ormara_slice,bench_cycles,9565
+ormara_slice,bench_axi_read_beats_per_kcycle,359.5
+ormara_slice,bench_axi_write_beats_per_kcycle,70
+ormara_slice,bench_cycles,33821
+ormara_slice,bench_dual_lookups_per_kcycle,1000
 ormara_slice,bench_hit_latency_cycles,10
 ormara_slice,bench_lookups_per_kcycle,1000
 ormara_slice,bench_single_slice_lookups_per_kcycle,1000
-ormara_slice,bench_workload_window_end_ns,7578
-ormara_slice,bench_workload_window_start_ns,2578
-ormara_slice,cell_area_um2,5077.51
+ormara_slice,bench_workload_window_end_ns,16386
+ormara_slice,bench_workload_window_start_ns,11386
+ormara_slice,cell_area_um2,4661.65
 ormara_slice,core_area_um2,14864.6
 ormara_slice,die_area_um2,15397.2
 ormara_slice,excepted_endpoints,8
 ormara_slice,exceptions,5
-ormara_slice,hold_slack_ns,0.009931
+ormara_slice,hold_slack_ns,0.013805
 ormara_slice,multicycles,15
 ormara_slice,period_ns,1.25
-ormara_slice,power_mw,19.1392
-ormara_slice,setup_slack_ns,0.093593
-ormara_slice,synth_cells,22282
+ormara_slice,power_mw,19.0676
+ormara_slice,setup_slack_ns,0.084579
+ormara_slice,synth_cells,22152
 ormara_slice,timed_endpoints,27904
-ormara_slice,wire_length_um,344025
+ormara_slice,wire_length_um,349790
