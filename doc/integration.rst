@@ -53,7 +53,31 @@ ring_clk is asynchronous to core_clk.
 Every crossing between the two is made by two-stage synchronizers in
 the ring node, so the two clocks need no phase relation.
 
-3. Interface timing
+3. Pins
+=======
+
+Signal pins stay at or below M7, and the supply pins are on M9.
+The pins of each interface stand on one edge, as listed in the table
+below (final LEF of run 021).
+
+.. table:: Pins by edge
+
+   ==================  =====  =====  ================  ==============================
+   Interface           Edge   Pins   Layers            Neighbour
+   ==================  =====  =====  ================  ==============================
+   Request port        North  98     M3, M5, M7        FTL cores
+   Response port       North  66     M3, M5, M7        FTL cores
+   AXI4 manager        East   394    M4, M6            DRAM controller
+   Register ring       West   100    M4, M6            Ring, ring_clk
+   core_clk, reset     South  2      M5, M7            Clock and reset owner,
+                                                       within 5 um of the southwest
+                                                       corner
+   Scan and test       South  40     M3, M5, M7        Test controller
+   VDD, VSS            Top    2      M9 (61 shapes     Bumps, 16 um pads
+                                     each)
+   ==================  =====  =====  ================  ==============================
+
+4. Interface timing
 ===================
 
 Port budgets count from the mean clock arrival at the block's port
@@ -74,7 +98,7 @@ The outside time allowed to each interface is given in the table below.
    Ring        2.0 ns          Register ring, ring_clk
    ==========  ==============  =========================================
 
-4. AXI4 subordinate
+5. AXI4 subordinate
 ===================
 
 Only the signals listed in the interface specification are present.
@@ -84,7 +108,7 @@ It must accept the write address and write data of one write-back in
 either order, return responses in any order among IDs, and be reset by
 core_rst_n together with the block.
 
-5. Resets
+6. Resets
 =========
 
 core_rst_n and ring_rst_n are asserted asynchronously and may be driven
@@ -94,7 +118,7 @@ specification.
 After core_rst_n is released the block takes about 260 cycles to clear
 its arrays, and req_ready stays low until then.
 
-6. Power
+7. Power
 ========
 
 The block takes VDD and VSS from bumps on a 50 um checkerboard starting
@@ -102,7 +126,7 @@ at (25, 25) um, each feeding the M9 straps under its 16 um pad.
 M8 and M9 carry power only, and signals stay at or below M7.
 The slices use M1 to M6, with their supply pins on M6.
 
-7. Test
+8. Test
 =======
 
 The block has 19 scan chains.
