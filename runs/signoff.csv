@@ -1,24 +1,27 @@
 name,figure,value
-ormara_mc,bench_cycles,9565
+ormara_mc,bench_axi_read_beats_per_kcycle,359.5
+ormara_mc,bench_axi_write_beats_per_kcycle,70
+ormara_mc,bench_cycles,33821
+ormara_mc,bench_dual_lookups_per_kcycle,1000
 ormara_mc,bench_hit_latency_cycles,10
 ormara_mc,bench_lookups_per_kcycle,1000
 ormara_mc,bench_single_slice_lookups_per_kcycle,1000
-ormara_mc,bench_workload_window_end_ns,7578
-ormara_mc,bench_workload_window_start_ns,2578
-ormara_mc,cell_area_um2,5353.54
+ormara_mc,bench_workload_window_end_ns,16386
+ormara_mc,bench_workload_window_start_ns,11386
+ormara_mc,cell_area_um2,5072.41
 ormara_mc,core_area_um2,179461
 ormara_mc,die_area_um2,181563
 ormara_mc,excepted_endpoints,1095
 ormara_mc,exceptions,19
-ormara_mc,hold_slack_ns,0.012281
+ormara_mc,hold_slack_ns,0.011701
 ormara_mc,max_delays_ns,11.865
 ormara_mc,multicycles,18
 ormara_mc,period_ns,1.25
-ormara_mc,power_mw,158.852
-ormara_mc,setup_slack_ns,0.113689
+ormara_mc,power_mw,159.553
+ormara_mc,setup_slack_ns,0.128678
 ormara_mc,synth_cells,16087
 ormara_mc,timed_endpoints,35326
-ormara_mc,wire_length_um,607860
+ormara_mc,wire_length_um,620040
 ormara_slice,bench_axi_read_beats_per_kcycle,359.5
 ormara_slice,bench_axi_write_beats_per_kcycle,70
 ormara_slice,bench_cycles,33821
