@@ -117,8 +117,8 @@ over their adjusted capacity (GRT-9010, all with free tracks).
    Detailed-route violations       0           0           0           0
    ==============================  ==========  ==========  ==========  ==========
 
-The whole design now holds 246,587 routed cells (32,427 and eight times
-26,770), against 297,637 in run 020.
+The whole design now holds 246,531 routed cells without SRAMs and slice
+instances (SLVT check of run 022), against 297,637 in run 020.
 
 The global route's overflow did not fall.
 In the slice it moved from the third SRAM channel to the mouth of the
