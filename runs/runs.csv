@@ -19,3 +19,7 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 018,ormara_mc,detailed route,36541,114.5,0.0,12.8,16,0,5715.0,routed slice views; trunk and H-tree by script; gated trees first; window balance by one buffer; cells without taps and fill,018_top_route.rst
 019,ormara_mc,sign-off,36541,114.2,0.0,12.3,16,0,5715.0,first whole sign-off of the top: failed on the VSS drop (1.84%) and the missing record row,019_top_signoff.rst
 020,ormara_mc,sign-off,36541,113.7,0.0,12.3,16,0,5353.5,M9 straps on the bump columns and bumps fed over their pads: SIGNOFF PASS at both levels (slice rerun with the new bench cases),020_top_signoff.rst
+021,ormara_slice,detailed route,26770,77.2,0.0,13.9,55,0,4661.6,scan chains re-ordered by clock leaf; hold repaired on known wires with HB2 to HB4 cells; 1076 hold buffers against 6857,021_hold_repair.rst
+021,ormara_mc,detailed route,32427,124.8,0.0,12.4,53,0,5072.4,the same hold repair at the top; 1461 hold buffers against 6297,021_hold_repair.rst
+022,ormara_slice,sign-off,26770,84.6,0.0,13.8,55,0,4661.6,whole sign-off with the power-virus workload: SIGNOFF PASS,022_signoff.rst
+022,ormara_mc,sign-off,32427,128.7,0.0,11.7,53,0,5072.4,whole sign-off after the slice's run 022: SIGNOFF PASS (a first run before the slice's failed the levels check),022_signoff.rst
