@@ -170,9 +170,9 @@ drc-coverage:
 # grid, from both levels' sign-off results
 .PHONY: ir-context
 ir-context:
-	$(PYTHON) scripts/ir_context.py --top-run $(SIGNOFF_TOP) --slice-run $(SIGNOFF_SLICE) \
-	  --slice-lef build/ormara_slice/final/ormara_slice.lef --config signoff/ormara_mc.toml \
-	  --out build/ir_context/run --threads 4
+	$(PYTHON) scripts/ir_context.py --top-run $(CURDIR)/$(SIGNOFF_TOP) --slice-run $(CURDIR)/$(SIGNOFF_SLICE) \
+	  --slice-lef $(CURDIR)/build/ormara_slice/final/ormara_slice.lef --config signoff/ormara_mc.toml \
+	  --out $(CURDIR)/build/ir_context/run --threads 4
 
 # Drop maps of both rails at both levels from the sign-off's drop checks;
 # in the top's map each slice is the one point that the top feeds it at
