@@ -43,8 +43,8 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured window is 451.4 to 516.2 ps at the slow corner and 306.3
-to 358.5 ps at the fast corner (run 020), and the Liberty views of
+The measured window is 474.2 to 536.9 ps at the slow corner and 315.3
+to 366.5 ps at the fast corner (run 022), and the Liberty views of
 ormara_mc give the insertion delay as clock tree path arcs.
 The clock owner must balance the DRAM controller's tree against these
 figures.
@@ -125,6 +125,26 @@ The block takes VDD and VSS from bumps on a 50 um checkerboard starting
 at (25, 25) um, each feeding the M9 straps under its 16 um pad.
 M8 and M9 carry power only, and signals stay at or below M7.
 The slices use M1 to M6, with their supply pins on M6.
+
+The block draws 159.55 mW on the power-virus workload at the typical
+corner (run 022), 152.5 mW of it in the eight slices, whose SRAMs draw
+13.1 mW of each slice's 19.07 mW.
+The static drop at that power is given in the table below.
+Every figure rests on the SRAMs' abstract power and is an estimate.
+
+.. table:: Static drop on the workload
+
+   =================================  =========  =========  ========
+   Basis                              VDD        VSS        Run
+   =================================  =========  =========  ========
+   Slice alone, fed at its M6 pins    0.385%     0.374%     022
+   Top, each slice fed at one point   1.368%     1.421%     022
+   Sum of both, 1.25x, worst slice    2.192%     2.244%     022
+   Flat block, slices in context      0.720%     0.749%     020
+   =================================  =========  =========  ========
+
+The budget is 3% of 0.7 V at 1.25 times the workload's power, shared
+as 0.8% inside each slice and 1.6% at the top.
 
 8. Test
 =======

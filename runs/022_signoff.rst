@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 022: whole sign-off of both levels on run 021's layouts
-==========================================================
+===========================================================
 
 1. Setup
 ========
@@ -38,10 +38,12 @@ for comparison.
    Line / branch coverage          99.2 / 98.5%    99.5 / 98.5%    99.2 / 98.5%    99.2 / 98.5%
    Mutants caught, all / control   96.7 / 90%      96.7 / 85%      100 / 100%      100 / 95%
    Standard-cell area (um2)        5,077.5         4,661.6         5,353.5         5,072.4
-   Die area, goal (um2)            15,397          15,397 (15,400) 181,560         181,560 (181,600)
+   Die area (um2)                  15,397          15,397          181,563         181,563
    DRC markers, judged             0               0               0               0
    ==============================  ==============  ==============  ==============  ==============
 
+Both die areas lie within the outline goals of the limits (15,400 and
+181,600 um2).
 The slice's setup is set by the fill data port (mem_fill_data[27] to
 fill_data[27]), 9 ps under run 020 and still above the 20 ps that the
 slice keeps for the flat reading (Ormara-MC flat setup of the slices,
