@@ -181,3 +181,48 @@ The drops rest on the abstract SRAM power and are estimates.
 .. image:: img/022_mc_VSS.png
    :width: 600
    :alt: Top VSS drop, run 022
+
+7. Static drop in context
+=========================
+
+The in-context analysis of the plan, section 7.4, ran on this run's
+sign-off results (``make ir-context``, 28 minutes on 4 threads).
+It reproduced both levels' own worst drops within 0.07% (slice 2.698
+and 2.619 mV, top 9.569 and 9.945 mV against 9.575 and 9.950 mV), and
+gives the worst drops of the flat block in the table below.
+
+.. table:: Worst static drop in context, run 022
+
+   =====  ======================  =========  ===========  ===================================
+   Rail   Place (um)              At 1x      At 1.25x     What stands there
+   =====  ======================  =========  ===========  ===================================
+   VDD    (204.17, 251.45)        5.38 mV    0.961%       u_slice5, channel between the way 1
+                                  (0.768%)                and tag SRAMs, 17 clock buffers
+   VSS    (203.95, 49.58)         5.69 mV    1.016%       u_slice1, the same channel, 18 clock
+                                  (0.812%)                buffers
+   =====  ======================  =========  ===========  ===================================
+
+Each slice's worst point lies in that channel, as in run 020, and about
+half of each drop lies between the M9 straps and the bumps (2.1 to 2.5
+mV).
+The top's own worst points are its clock leaf buffers in the centre
+column between u_slice5 and u_slice6 (3.41 mV on VDD, 3.81 mV on VSS)
+and clk_top_tap (3.37 mV on VSS).
+The sum of the two sign-off figures (2.244% at 1.25 times) overstates
+the flat block's drop (1.016%) by more than half.
+
+.. image:: img/022_context_flat_VSS.png
+   :width: 650
+   :alt: VSS drop of the flat block in context, run 022
+
+.. image:: img/022_context_flat_VDD.png
+   :width: 650
+   :alt: VDD drop of the flat block in context, run 022
+
+.. image:: img/022_context_u_slice1_VSS.png
+   :width: 400
+   :alt: VSS drop of u_slice1 in context, run 022
+
+.. image:: img/022_context_u_slice1_VDD.png
+   :width: 400
+   :alt: VDD drop of u_slice1 in context, run 022
