@@ -140,7 +140,7 @@ Every figure rests on the SRAMs' abstract power and is an estimate.
    Slice alone, fed at its M6 pins    0.385%     0.374%     022
    Top, each slice fed at one point   1.368%     1.421%     022
    Sum of both, 1.25x, worst slice    2.192%     2.244%     022
-   Flat block, slices in context      0.720%     0.749%     020
+   Flat block, slices in context      0.768%     0.812%     022
    =================================  =========  =========  ========
 
 The budget is 3% of 0.7 V at 1.25 times the workload's power, shared
