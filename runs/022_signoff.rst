@@ -226,3 +226,46 @@ the flat block's drop (1.016%) by more than half.
 .. image:: img/022_context_u_slice1_VDD.png
    :width: 400
    :alt: VDD drop of u_slice1 in context, run 022
+
+8. DRC coverage
+===============
+
+The drc check runs the deck on a fifth of each die's 10 um windows (36
+of the slice's 169 and 379 of the top's 1,891), and draws others with
+``--seed``.
+Further draws ran on the same final layouts (``make drc-draws``), each
+in a folder of its own, and ``make drc-coverage`` counted the windows
+that all draws covered together.
+The draw favours windows that hold more wires, so each new draw adds
+fewer new windows than the one before.
+The results are given in the table below.
+
+.. table:: DRC windows checked, run 022
+
+   ======  =============================  ==========  ===============  ===============
+   Level   Draws                          Windows     Covered          Judged markers
+   ======  =============================  ==========  ===============  ===============
+   Slice   whole run, seeds 2 to 5        169         95 (56.2%)       0
+   Top     whole run, seeds 2 to 7        1,891       1,057 (55.9%)    0
+   ======  =============================  ==========  ===============  ===============
+
+Each draw added 36, 22, 18, 10 and 9 new windows in the slice, and
+379, 158, 144, 108, 106, 87 and 75 in the top.
+No draw found a marker in a judged rule.
+The markers that every draw found lie in the deck's rules that stock
+blocks break too (11 in the slice, 16 in the top), which the check
+counts and does not judge: about 22,000 a draw in the slice and 250,000
+in the top, most of them V7.M8.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2 (via
+enclosure on the supply grid), V2.M3.AUX.2, LIG.S.4-5 and M1.S.2.
+
+9. Not checked
+==============
+
+- The DRC deck ran on 56.2% of the slice's windows and 55.9% of the
+  top's, not on all of them.
+- Every IR and power figure rests on the abstract SRAM power and is an
+  estimate, and the SRAM timing on the typical-only SRAM views.
+- The slice mutant lock_ok stuck at 1 is neither caught nor proved
+  equivalent, and the slice mutants 11 and 95 and the top's control
+  survivor were not analysed.
+- The sign-off's release bars (``--release``) were not run.
