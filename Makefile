@@ -21,6 +21,16 @@ model:
 	$(MAKE) -C model
 
 # ----------------------------------------------------------------------------
+# Packages
+# ----------------------------------------------------------------------------
+
+# System packages and Python modules of the build and the own checks. The
+# layout, simulation and sign-off tools are the machine's.
+.PHONY: deps
+deps:
+	PYTHON=$(PYTHON) bash scripts/install_deps.sh
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -93,7 +103,7 @@ ci:
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff: final-slice final-top
+signoff: own-checks-ready final-slice final-top
 	signoff run signoff/ormara_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	signoff run signoff/ormara_mc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-checks
@@ -121,10 +131,19 @@ xcheck:
 SIGNOFF_SLICE = build/signoff/ormara_slice
 SIGNOFF_TOP   = build/signoff/ormara_mc
 
-.PHONY: scan-shift vt-share clock-window flat-timing ir-sum own-checks
+.PHONY: scan-shift vt-share clock-window flat-timing ir-sum own-checks own-checks-ready
 scan-shift: scan-shift-slice scan-shift-top
 
+# Each check first tests the tools and modules of its later steps, and
+# make signoff tests them all before its hours of layout and sign-off
+REQUIRE = PYTHON=$(PYTHON) bash scripts/require.sh
+IR_CONTEXT_NEEDS = --tool openroad --module numpy --module matplotlib
+
+own-checks-ready:
+	$(REQUIRE) own-checks --tool signoff --tool $(LAYOUT_EXE) --tool $(SIMULATOR_EXE) $(IR_CONTEXT_NEEDS)
+
 vt-share:
+	$(REQUIRE) vt-share
 	$(PYTHON) scripts/vt_share.py --top ormara_mc --macro fakeram_256x128 --macro fakeram7_64x28 \
 	  $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_SLICE)/layout/final.v
 
@@ -134,12 +153,15 @@ FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_SRAM_LIBS="$(SRAM_VIEWS)" \
   FLAT_SLICE_SPEF_SLOW=$(SIGNOFF_SLICE)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(SIGNOFF_SLICE)/parasitics/FF.spef
 
 clock-window: $(SRAM_VIEWS)
+	$(REQUIRE) clock-window --tool $(LAYOUT_EXE)
 	$(FLAT_ENV) bash scripts/flat_scenes.sh scripts/clock_window.tcl build/checks/flat $(LAYOUT_EXE) -threads 2
 
 flat-timing: $(SRAM_VIEWS)
+	$(REQUIRE) flat-timing --tool $(LAYOUT_EXE)
 	$(FLAT_ENV) bash scripts/flat_scenes.sh scripts/flat_timing.tcl build/checks/flat $(LAYOUT_EXE) -threads 2
 
 ir-sum:
+	$(REQUIRE) ir-sum
 	$(PYTHON) scripts/ir_sum.py --slice-report $(SIGNOFF_SLICE)/report.json \
 	  --top-report $(SIGNOFF_TOP)/report.json --top-ir $(SIGNOFF_TOP)/ir \
 	  --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
@@ -176,6 +198,7 @@ IR_BEFORE ?=
 
 .PHONY: ir-context
 ir-context:
+	$(REQUIRE) ir-context $(IR_CONTEXT_NEEDS)
 	$(PYTHON) scripts/ir_context.py --top-run $(CURDIR)/$(SIGNOFF_TOP) --slice-run $(CURDIR)/$(SIGNOFF_SLICE) \
 	  --slice-lef $(CURDIR)/build/ormara_slice/final/ormara_slice.lef --config signoff/ormara_mc.toml \
 	  --out $(CURDIR)/build/ir_context/run --threads 4 $(if $(IR_BEFORE),--before $(abspath $(IR_BEFORE)))

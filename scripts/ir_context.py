@@ -12,6 +12,7 @@ import json
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -710,7 +711,23 @@ def main():
         return 1
 
 
+def preflight(arguments):
+    """Stops before the solver runs if a module or tool that a later step needs is missing."""
+    import importlib
+    missing = []
+    for module in ("numpy", "matplotlib"):
+        try:
+            importlib.import_module(module)
+        except ImportError:
+            missing.append(f"Python module {module}")
+    if shutil.which(arguments.openroad) is None:
+        missing.append(f"tool {arguments.openroad}")
+    if missing:
+        raise InputError("missing " + ", ".join(missing) + ", see make deps")
+
+
 def run(arguments):
+    preflight(arguments)
     arguments.out = os.path.abspath(arguments.out)
     os.makedirs(arguments.out, exist_ok=True)
     supply = arguments.supply
