@@ -4,8 +4,9 @@
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
-PYTHON      ?= python3
-SCAN_SEED   ?= 1
+PYTHON        ?= python3
+SCAN_SEED     ?= 1
+SIMULATOR_EXE ?= poppy
 
 SCAN_WORK     := $(CURDIR)/build/checks/scan_shift
 SCAN_CELL_DIR := $(SCAN_WORK)/cells
@@ -43,6 +44,7 @@ $(SCAN_CELL_DIR)/cells_%.v: $(addprefix $(SCAN_KIT_DIR)/asap7sc7p5t_,$(addsuffix
 define scan_shift_level
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $$(SCAN_CELLS)
+	@PYTHON=$$(PYTHON) bash scripts/require.sh scan-shift-$(1) --tool $$(SIMULATOR_EXE)
 	@mkdir -p $$(SCAN_WORK)/$(1)
 	@printf '%s\n' $$(SCAN_CELLS) $$(SCAN_MODELS) $(3) $(CURDIR)/scripts/scan_shift/scan_shift_tb.sv \
 	  > $$(SCAN_WORK)/$(1)/files.f
@@ -51,7 +53,7 @@ scan-shift-$(1): $$(SCAN_CELLS)
 	  $$(addprefix --netlist ,$(3)) $$(addprefix --cells ,$$(SCAN_CELLS) $$(SCAN_MODELS)) $$(addprefix --chains ,$(4)) \
 	  --clock core_clk --clock ring_clk > $$(SCAN_WORK)/$(1)/trace.log || status=1; \
 	cat $$(SCAN_WORK)/$(1)/trace.log; \
-	poppy sim -f $$(SCAN_WORK)/$(1)/files.f +incdir+$$(SCAN_WORK)/$(1) --top scan_shift_tb \
+	$$(SIMULATOR_EXE) sim -f $$(SCAN_WORK)/$(1)/files.f +incdir+$$(SCAN_WORK)/$(1) --top scan_shift_tb \
 	  -nospecify --seed $$(SCAN_SEED) +seed=$$(SCAN_SEED) --threads 2 \
 	  > $$(SCAN_WORK)/$(1)/sim.log 2>&1 || status=1; \
 	grep -E '^(scan shift|SCAN SHIFT)|rror' $$(SCAN_WORK)/$(1)/sim.log | grep -v -i warning | tail -40; \
