@@ -57,6 +57,16 @@ lib   = "build/sram_views/fakeram7_64x28.lib"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power is read over the workload run's virus window, the 4,000 cycles that
+# the bench prints, so that reset, warm-up and drain don't dilute the load
+[power]
+from_ns = "workload_window_start_ns"
+to_ns   = "workload_window_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
