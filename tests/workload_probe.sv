@@ -1,12 +1,13 @@
 // ============================================================================
 // workload_probe.sv
-// SRAM reads and engine slots over the workload window
+// SRAM accesses, issue slots and engine moves over the workload window
 // ============================================================================
 
 // Compiled only by make workload-activity and never by the sign-off,
 // whose bench may not reach inside the design.
 
 module slice_probe
+  import ormara_pkg::*;
   import ormara_slice_pkg::*;
 (
   input logic         clk,
@@ -19,28 +20,66 @@ module slice_probe
   input logic         table_write,
   input logic         engine_grant,
   input op_kind_t     engine_kind,
-  input logic [2:0]   engine_state
+  input logic [2:0]   engine_state,
+  input logic         engine_valid,
+  input logic         move_result,
+  input logic         move_taken,
+  input logic         engine_refused,
+  input logic         issue_next_valid,
+  input logic         issue_valid,
+  input op_kind_t     issue_kind,
+  input logic         kill,
+  input logic         queue_available,
+  input logic         request_room,
+  input logic         move_room,
+  input logic [3:0]   free_count
 );
 
+  longint window_cycles;
   longint tag_reads;
+  longint tag_writes;
   longint data_reads;
+  longint data_writes;
   longint table_reads;
   longint moves;
+  longint real_moves;
   longint walks;
   longint walking_cycles;
-  longint window_cycles;
+  longint refusals;
+  longint slots [8];
+  longint idle_slots;
+  longint idle_for_entries;
+  longint squashes;
+  longint entries_busy;
 
   always @(posedge clk) begin
     if (window) begin
       window_cycles++;
+
+      // SRAM accesses
       tag_reads   += longint'(tag_enable & ~tag_write);
+      tag_writes  += longint'(tag_enable & tag_write);
       data_reads  += longint'($countones(data_enable & ~data_write));
+      data_writes += longint'($countones(data_enable & data_write));
       table_reads += longint'(table_enable & ~table_write);
+
+      // Engine
       if (engine_grant && engine_kind == KIND_MOVE) moves++;
       if (engine_grant && engine_kind == KIND_WALK) walks++;
+      real_moves += longint'(move_result & move_taken & ~engine_refused);
+      refusals   += longint'(engine_refused);
 
       // Walk, walk wait and moves; drain and finish are not counted
       if (engine_state inside {3'd2, 3'd3, 3'd4}) walking_cycles++;
+
+      // Issue slots
+      if (issue_valid) slots[issue_kind]++;
+      else idle_slots++;
+      if (!issue_next_valid && ((queue_available && !request_room) || (engine_valid && !move_room))) begin
+        idle_for_entries++;
+      end
+      squashes     += longint'(kill);
+      entries_busy += BUFFER_DEPTH - free_count;
     end
   end
 
@@ -49,26 +88,39 @@ endmodule
 module workload_probe;
 
   import ormara_pkg::*;
+  import ormara_slice_pkg::*;
 
   `define SLICE_PROBE(n) \
     slice_probe u_probe``n ( \
-      .clk         (ormara_mc_tb.core_clk), \
-      .window      (ormara_mc_tb.workload_window), \
-      .tag_enable  (ormara_mc_tb.dut.u_slice``n.u_tag_pipeline.u_tags.u_macro.ce_in), \
-      .tag_write   (ormara_mc_tb.dut.u_slice``n.u_tag_pipeline.u_tags.u_macro.we_in), \
-      .data_enable ({ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[3].u_data.u_macro.ce_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[2].u_data.u_macro.ce_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[1].u_data.u_macro.ce_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[0].u_data.u_macro.ce_in}), \
-      .data_write  ({ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[3].u_data.u_macro.we_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[2].u_data.u_macro.we_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[1].u_data.u_macro.we_in, \
-                     ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[0].u_data.u_macro.we_in}), \
-      .table_enable(ormara_mc_tb.dut.u_slice``n.u_color_remap.u_table.u_macro.ce_in), \
-      .table_write (ormara_mc_tb.dut.u_slice``n.u_color_remap.u_table.u_macro.we_in), \
-      .engine_grant(ormara_mc_tb.dut.u_slice``n.u_migration_engine.engine_grant), \
-      .engine_kind (ormara_mc_tb.dut.u_slice``n.u_migration_engine.engine_op.kind), \
-      .engine_state(ormara_mc_tb.dut.u_slice``n.u_migration_engine.state) \
+      .clk             (ormara_mc_tb.core_clk), \
+      .window          (ormara_mc_tb.workload_window), \
+      .tag_enable      (ormara_mc_tb.dut.u_slice``n.u_tag_pipeline.u_tags.u_macro.ce_in), \
+      .tag_write       (ormara_mc_tb.dut.u_slice``n.u_tag_pipeline.u_tags.u_macro.we_in), \
+      .data_enable     ({ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[3].u_data.u_macro.ce_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[2].u_data.u_macro.ce_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[1].u_data.u_macro.ce_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[0].u_data.u_macro.ce_in}), \
+      .data_write      ({ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[3].u_data.u_macro.we_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[2].u_data.u_macro.we_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[1].u_data.u_macro.we_in, \
+                         ormara_mc_tb.dut.u_slice``n.u_map_data.g_way[0].u_data.u_macro.we_in}), \
+      .table_enable    (ormara_mc_tb.dut.u_slice``n.u_color_remap.u_table.u_macro.ce_in), \
+      .table_write     (ormara_mc_tb.dut.u_slice``n.u_color_remap.u_table.u_macro.we_in), \
+      .engine_grant    (ormara_mc_tb.dut.u_slice``n.u_migration_engine.engine_grant), \
+      .engine_kind     (ormara_mc_tb.dut.u_slice``n.u_migration_engine.engine_op.kind), \
+      .engine_state    (ormara_mc_tb.dut.u_slice``n.u_migration_engine.state), \
+      .engine_valid    (ormara_mc_tb.dut.u_slice``n.engine_valid), \
+      .move_result     (ormara_mc_tb.dut.u_slice``n.move_result), \
+      .move_taken      (ormara_mc_tb.dut.u_slice``n.u_tag_pipeline.alloc_a.valid), \
+      .engine_refused  (ormara_mc_tb.dut.u_slice``n.engine_refused), \
+      .issue_next_valid(ormara_mc_tb.dut.u_slice``n.issue_next_valid), \
+      .issue_valid     (ormara_mc_tb.dut.u_slice``n.issue_valid), \
+      .issue_kind      (ormara_mc_tb.dut.u_slice``n.issue_q.kind), \
+      .kill            (ormara_mc_tb.dut.u_slice``n.kill), \
+      .queue_available (ormara_mc_tb.dut.u_slice``n.queue_available), \
+      .request_room    (ormara_mc_tb.dut.u_slice``n.u_scheduler.request_room), \
+      .move_room       (ormara_mc_tb.dut.u_slice``n.u_scheduler.move_room), \
+      .free_count      (ormara_mc_tb.dut.u_slice``n.free_count) \
     );
 
   `SLICE_PROBE(0)
@@ -80,9 +132,14 @@ module workload_probe;
   `SLICE_PROBE(6)
   `SLICE_PROBE(7)
 
+  `define EVERY_SLICE(field) '{u_probe0.field, u_probe1.field, u_probe2.field, u_probe3.field, \
+                               u_probe4.field, u_probe5.field, u_probe6.field, u_probe7.field}
+
   // ==========================================================================
   // Figures
   // ==========================================================================
+
+  typedef longint counts_t [SLICES];
 
   function automatic string ratio(longint count, longint base, int scale);
     longint value;
@@ -90,49 +147,48 @@ module workload_probe;
     return $sformatf("%0d.%03d", value / 1000, value % 1000);
   endfunction
 
-  longint tag_reads [SLICES];
-  longint data_reads [SLICES];
-  longint table_reads [SLICES];
-  longint moves [SLICES];
-  longint walks [SLICES];
-  longint walking [SLICES];
+  function automatic longint total(counts_t counts);
+    longint sum = 0;
+    foreach (counts[slice]) sum += counts[slice];
+    return sum;
+  endfunction
+
+  string kind_names [6] = '{"request", "write", "install", "walk", "move", "table"};
 
   always @(negedge ormara_mc_tb.workload_window) begin
-    longint tag_total;
-    longint data_total;
-    longint table_total;
-    longint cycles;
+    longint  cycles;
+    counts_t moves;
+    counts_t walks;
+    counts_t walking;
 
-    tag_total   = 0;
-    data_total  = 0;
-    table_total = 0;
-    cycles      = u_probe0.window_cycles;
+    cycles  = u_probe0.window_cycles;
+    moves   = `EVERY_SLICE(moves);
+    walks   = `EVERY_SLICE(walks);
+    walking = `EVERY_SLICE(walking_cycles);
 
-    tag_reads   = '{u_probe0.tag_reads, u_probe1.tag_reads, u_probe2.tag_reads, u_probe3.tag_reads,
-                    u_probe4.tag_reads, u_probe5.tag_reads, u_probe6.tag_reads, u_probe7.tag_reads};
-    data_reads  = '{u_probe0.data_reads, u_probe1.data_reads, u_probe2.data_reads, u_probe3.data_reads,
-                    u_probe4.data_reads, u_probe5.data_reads, u_probe6.data_reads, u_probe7.data_reads};
-    table_reads = '{u_probe0.table_reads, u_probe1.table_reads, u_probe2.table_reads, u_probe3.table_reads,
-                    u_probe4.table_reads, u_probe5.table_reads, u_probe6.table_reads, u_probe7.table_reads};
-    moves       = '{u_probe0.moves, u_probe1.moves, u_probe2.moves, u_probe3.moves,
-                    u_probe4.moves, u_probe5.moves, u_probe6.moves, u_probe7.moves};
-    walks       = '{u_probe0.walks, u_probe1.walks, u_probe2.walks, u_probe3.walks,
-                    u_probe4.walks, u_probe5.walks, u_probe6.walks, u_probe7.walks};
-    walking     = '{u_probe0.walking_cycles, u_probe1.walking_cycles, u_probe2.walking_cycles,
-                    u_probe3.walking_cycles, u_probe4.walking_cycles, u_probe5.walking_cycles,
-                    u_probe6.walking_cycles, u_probe7.walking_cycles};
+    // Accesses per cycle of one SRAM, averaged over the SRAMs of its kind
+    $display("FIGURE tag_reads_per_cycle %s", ratio(total(`EVERY_SLICE(tag_reads)), SLICES * cycles, 1));
+    $display("FIGURE tag_writes_per_cycle %s", ratio(total(`EVERY_SLICE(tag_writes)), SLICES * cycles, 1));
+    $display("FIGURE data_reads_per_cycle %s", ratio(total(`EVERY_SLICE(data_reads)), SLICES * WAYS * cycles, 1));
+    $display("FIGURE data_writes_per_cycle %s", ratio(total(`EVERY_SLICE(data_writes)), SLICES * WAYS * cycles, 1));
+    $display("FIGURE table_reads_per_cycle %s", ratio(total(`EVERY_SLICE(table_reads)), SLICES * cycles, 1));
 
-    foreach (tag_reads[slice]) begin
-      tag_total   += tag_reads[slice];
-      data_total  += data_reads[slice];
-      table_total += table_reads[slice];
+    // Issue slots of one slice per 1,000 cycles, averaged over the slices
+    foreach (kind_names[kind]) begin
+      longint count;
+      count = u_probe0.slots[kind] + u_probe1.slots[kind] + u_probe2.slots[kind] + u_probe3.slots[kind] +
+              u_probe4.slots[kind] + u_probe5.slots[kind] + u_probe6.slots[kind] + u_probe7.slots[kind];
+      $display("FIGURE slots_%s_per_kcycle %s", kind_names[kind], ratio(count, SLICES * cycles, 1000));
     end
+    $display("FIGURE slots_idle_per_kcycle %s", ratio(total(`EVERY_SLICE(idle_slots)), SLICES * cycles, 1000));
+    $display("FIGURE slots_idle_for_entries_per_kcycle %s",
+             ratio(total(`EVERY_SLICE(idle_for_entries)), SLICES * cycles, 1000));
+    $display("FIGURE squashes_per_kcycle %s", ratio(total(`EVERY_SLICE(squashes)), SLICES * cycles, 1000));
+    $display("FIGURE buffer_entries_busy %s", ratio(total(`EVERY_SLICE(entries_busy)), SLICES * cycles, 1));
 
-    // Reads per cycle of one SRAM, averaged over the SRAMs of its kind
-    $display("FIGURE tag_reads_per_cycle %s", ratio(tag_total, SLICES * cycles, 1));
-    $display("FIGURE data_reads_per_cycle %s", ratio(data_total, SLICES * WAYS * cycles, 1));
-    $display("FIGURE table_reads_per_cycle %s", ratio(table_total, SLICES * cycles, 1));
-
+    // Engines
+    $display("FIGURE engine_real_moves_per_kcycle %s", ratio(total(`EVERY_SLICE(real_moves)), SLICES * cycles, 1000));
+    $display("FIGURE engine_refusals_per_kcycle %s", ratio(total(`EVERY_SLICE(refusals)), SLICES * cycles, 1000));
     foreach (moves[slice]) begin
       $display("FIGURE engine_moves_per_kcycle_slice%0d %s", slice, ratio(moves[slice], cycles, 1000));
     end
