@@ -829,3 +829,91 @@ it prints the throughput figure ``FIGURE lookups_per_kcycle N``.
 The uncontended run prints ``FIGURE hit_latency_cycles N``.
 Two Murphi models check the slice protocol before its RTL, as described
 in the protocol model notes.
+
+9.1 Power-virus bounds
+----------------------
+
+The port accepts one request per cycle, and the slice hash spreads the
+requests evenly, so each slice receives 125 per 1,000 cycles.
+While their function migrates each takes both lookup halves, which
+leaves 750 of the slice's 1,000 issue slots.
+A miss adds three slots, for the victim's tag invalidation, the install,
+and the install's tag and line write.
+A move that takes its line out of its set adds four, for its read, the
+old copy's invalidation, the install and the install's write, and a walk
+slot serves four moves.
+When every request misses, 375 slots remain, enough for 88 moves per
+1,000 cycles in each slice.
+
+Each request causes at most one fill, and a fill is one R beat, so the
+port's rate bounds the read beats at 1,000 per 1,000 cycles.
+The top's write chain passes one write-back per cycle, so the W beats
+have the same bound.
+A fill holds a buffer entry for the DRAM latency and about 15 cycles
+more, and its dirty victim holds a second entry until the write
+response.
+With the DRAM model answering in 4 to 12 cycles, the 12 entries of a
+slice cover both.
+At 8 to 32 cycles with 95% ready, release 1.0's setting, the entries run
+out, and a trial run accepted only 927 requests per 1,000 cycles, with
+927 fills and 788 write-backs.
+
+In release 1.0 the stimulus held the AXI4 figures far below their
+bounds.
+Most requests hit, so only 36% of them filled, and the warm-up left the
+table clean, so few victims were dirty.
+Its window also walked the lower half of a halved range, whose lines
+stay in their sets, so 138 of the 208 move slots of a slice moved
+nothing.
+The workload run now fills the table with dirty lines, sends only
+requests that miss until the window closes, and moves the lower half of
+the range into the upper half, which the engines walk first.
+The window's figures, their bounds and what holds each figure below its
+bound are given in the table below.
+Port figures come from the sign-off's bench run, probe figures from the
+workload probe at seed 1, and slot and move counts are for one slice.
+
+.. table:: Power-virus figures and bounds
+
+   =====================  ===========  =========  ============  ======================================
+   Figure                 Release 1.0  Now        Bound         Limited by
+   =====================  ===========  =========  ============  ======================================
+   Requests per kcycle    1000         999        1000          Design, one request per port cycle
+   Dual lookups per       1000         999.2      1000          Design, the port's rate, as every
+   kcycle                                                       request is of the migrating function
+   R beats per kcycle     359.5        998.2      1000          Design, one fill per request
+   W beats per kcycle     70.0         993.0      1000          Design, one write-back per cycle in
+                                                                the top's write chain
+   Tag SRAM reads and     0.872        0.877      1             Design, slots left empty while the
+   writes per cycle                                             buffer is full
+   Tag SRAM reads per     0.629        0.532      0.66          Design, the write slots of misses and
+   cycle                                                        moves
+   Data SRAM reads per    0.039        0.045      0.25          Design, one way of one slot, read only
+   cycle                                                        for a hit, a move or a dirty victim
+   Colour-table reads     0.514        0.351      0.47          Design, read only by request, walk and
+   per cycle                                                    move slots
+   Moves per kcycle       70.6         57.3       88            Design, slots left empty while the
+                                                                buffer is full
+   Empty slots per        127          123        0             Design, engines waiting for their
+   kcycle                                                       results in release 1.0, write-backs
+                                                                waiting for the write channel now
+   =====================  ===========  =========  ============  ======================================
+
+The tag read bound at this mix is one less the write slots that misses
+and moves must take, and the colour-table bound one less the write and
+install slots.
+The data SRAMs stay far below one access per cycle because a slot reads
+only one way.
+Sign-off power counts every SRAM at one access per cycle (Section 7.3),
+so these access rates do not change its SRAM share.
+
+The port, fill and write-back figures are within 1% of their bounds.
+The moves, the tag accesses and the empty slots are not.
+The write channel is offered a write-back for every fill and for most
+moves, more than its one per cycle, so write-backs queue in the buffer,
+which then holds 8.5 of its 12 entries on average.
+About 100 slots per 1,000 cycles stay empty because a request or a move
+waits for free entries, and moves, which need three, are held the most.
+A mix with fewer dirty victims frees the buffer but lowers the write
+beats (936 per 1,000 cycles with 20% updates, 92 empty slots and 82
+move slots), so the mix that keeps the write channel full was chosen.
