@@ -857,6 +857,9 @@ slice cover both.
 At 8 to 32 cycles with 95% ready, release 1.0's setting, the entries run
 out, and a trial run accepted only 927 requests per 1,000 cycles, with
 927 fills and 788 write-backs.
+That trial and the one with 20% updates below ran on a scratch copy of
+the workload run that took the DRAM setting and the mix as plusargs,
+which was not kept.
 
 In release 1.0 the stimulus held the AXI4 figures far below their
 bounds.
