@@ -172,7 +172,7 @@ own-checks: scan-shift vt-share clock-window flat-timing ir-sum ir-context
 # its own, and the share of each die's windows that the whole run and the
 # draws covered together
 DRC_SEEDS_SLICE ?= 2 3 4 5
-DRC_SEEDS_TOP   ?= 2 3 4 5
+DRC_SEEDS_TOP   ?= 2 3 4 5 6 7
 DRC_DRAWS        = build/drc_draws
 
 .PHONY: drc-draws drc-coverage
