@@ -482,6 +482,13 @@ top, from the bumps to the slice pins.
 The project's scripts add the two for each slice in context, and the
 in-context analysis of Section 7.4 solves the flat block as one grid.
 
+The workload's power is read over the virus window of the workload run,
+the 4,000 cycles from workload_window_start_ns to
+workload_window_end_ns, at both levels, so that reset, warm-up and drain
+do not dilute it.
+Over the whole run, as in release 1.0, the block drew 159.36 mW against
+176.85 mW over the window on the same stimulus (run 024).
+
 7.3 SRAM power
 --------------
 
