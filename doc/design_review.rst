@@ -216,3 +216,57 @@ Each was worked into the specification and the test plan.
        at each corner, after the tree is built, and the integration
        notes give those arrivals to the neighbouring blocks.
      - sign-off timing (port budgets) at both corners
+
+3. Release 1.1 reading
+======================
+
+Release 1.0 was read again as a hand-off, against the requirements'
+sign-off basis and its open verification items.
+The findings are given in the table below.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Neither sign-off configuration set a power window, so power and
+       every drop figure were averaged over the whole workload run
+       (42,277 ns), of which the virus window is 5,000 ns. On release
+       1.0's layouts the block drew 159.36 mW over the whole run and
+       176.85 mW over the window.
+     - moderate
+     - Both configurations name the window figures that the workload
+       run prints as the power check's start and end.
+     - The power check's note at both levels ("activity is counted
+       from ... to ... ns"); run 024 (whole run against window, by
+       group and basis); release 1.1 run
+   * - P2
+     - The virus window carried 359.5 R beats and 70.0 W beats per
+       1,000 cycles against a bound of 1,000 each, and 138 of 208 move
+       slots of a slice moved nothing, since most requests hit, the
+       warm-up left the table clean and the walk covered lines that
+       stay in their sets.
+     - moderate
+     - The workload run warms up with updates, sends only missing
+       requests until the window closes, moves the lower half of the
+       range up first, and lets the DRAM model answer in 4 to 12
+       cycles in the window. The bounds are derived in the plan,
+       section 9.1.
+     - workload run (998.2 R and 993.0 W beats, 999 requests per 1,000
+       cycles); make workload-activity; run 024, section 4
+   * - P7
+     - A clean-checkout make signoff on a machine without matplotlib
+       solved the in-context drop for 37 minutes and then stopped at
+       its maps.
+     - minor
+     - make deps installs the system packages and Python modules that
+       make uses, with an empty home folder. Each own check, and make
+       signoff before its layouts, tests its tools and modules first.
+     - make deps on the system's Python and on a new virtual
+       environment; the preflight seen to fail on a Python without
+       matplotlib and on a missing simulator
