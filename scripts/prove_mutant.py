@@ -26,6 +26,29 @@ MUTANTS = {
         "change": "lock_ok stuck at 1",
         "old": "  assign lock_ok      = ~target_valid | (pass_in ? compare_q.tentative : record_available);\n",
         "new": "  assign lock_ok      = 1'b1;\n",
+        # A request other than an old-set half meets all four lock records
+        # valid at its compare, and a new-set half that passed a valid
+        # victim of a lookup or update took no tentative record
+        "guards": [
+            [("u_color_remap.remap_valid", 0, 1), ("u_color_remap.remap_q", 79, 0), ("u_color_remap.remap_q", 78, 0),
+             ("u_color_remap.remap_q", 77, 0), ("u_color_remap.remap_q", 35, 0), ("u_lock_table.valid", 0, 1),
+             ("u_lock_table.valid", 1, 1), ("u_lock_table.valid", 2, 1), ("u_lock_table.valid", 3, 1)],
+            [("u_tag_pipeline.compare_valid", 0, 1), ("u_tag_pipeline.compare_q", 44, 1),
+             ("u_tag_pipeline.compare_q", 35, 1), ("u_tag_pipeline.compare_q", 32, 1), ("u_tag_pipeline.compare_q", 0, 0),
+             ("u_color_remap.remap_valid", 0, 1), ("u_color_remap.remap_q", 79, 0), ("u_color_remap.remap_q", 78, 0),
+             ("u_color_remap.remap_q", 77, 0), ("u_color_remap.remap_q", 35, 1), ("u_color_remap.remap_q", 40, 0)],
+        ],
+        "expect": "equivalent",
+    },
+    # The mutant differs only while the issue register holds kind 7, which no
+    # slot choice writes. The guard output lets the induction take that as a
+    # constant.
+    "table_busy_kind_bit_1_stuck_0": {
+        "file": "rtl/slice/ormara_slice.sv",
+        "change": "issue_q.kind bit 1 stuck at 0 in the issue-stage table compare of table_busy",
+        "old": "                      (issue_valid & (issue_q.kind == KIND_TABLE)) |\n",
+        "new": "                      (issue_valid & ({issue_q.kind[2], 1'b0, issue_q.kind[0]} == KIND_TABLE)) |\n",
+        "guards": [[("u_scheduler.issue_q", 54, 1), ("u_scheduler.issue_q", 55, 1), ("u_scheduler.issue_q", 56, 1)]],
         "expect": "equivalent",
     },
     "engine_request_outside_moves": {
@@ -44,6 +67,16 @@ MUTANTS = {
         "change": "post-reset clear index steps by 2",
         "old": "      clear_index <= clear_index + 1'b1;\n",
         "new": "      clear_index <= clear_index + 2'd2;\n",
+        "expect": "different",
+    },
+    # A guard on a kind that the post-reset clear writes (KIND_CLEAR) must be
+    # refuted, so a guard output is seen to count
+    "control_guard_reachable": {
+        "file": "rtl/slice/ormara_slice.sv",
+        "change": "table_busy mutant with a guard on issue kind 6",
+        "old": "                      (issue_valid & (issue_q.kind == KIND_TABLE)) |\n",
+        "new": "                      (issue_valid & ({issue_q.kind[2], 1'b0, issue_q.kind[0]} == KIND_TABLE)) |\n",
+        "guards": [[("u_scheduler.issue_q", 54, 0), ("u_scheduler.issue_q", 55, 1), ("u_scheduler.issue_q", 56, 1)]],
         "expect": "different",
     },
     "control_engine_walk_stuck_0": {
@@ -133,9 +166,55 @@ def miter_script(name, work):
         "aigmap",
         "opt_clean",
         "stat",
+        "write_aiger -zinit -ascii -map miter.map miter.aag" if MUTANTS[name].get("guards") else
         "write_aiger -zinit miter.aig",
     ]
     return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Guards
+# ----------------------------------------------------------------------------
+
+# A guard is a conjunction of register bits that no reachable state of the
+# design shows. It becomes one more miter output of each copy, which must
+# stay low like the others, and its AND node gives the register
+# correspondence a constant that the mutant's difference needs.
+def add_guards(name, work):
+    lines = (work / "miter.aag").read_text().split("\n")
+    count, inputs, latches, outputs, ands = map(int, lines[0].split()[1:6])
+    literal = {}
+    for row in (work / "miter.map").read_text().splitlines():
+        field = row.split()
+        if field[0] == "latch":
+            literal[(field[3], int(field[2]))] = 2 * (inputs + 1 + int(field[1]))
+
+    added_outputs = []
+    added_ands = []
+    for guard in MUTANTS[name]["guards"]:
+        for side in ("gold", "gate"):
+            terms = []
+            for register, bit, value in guard:
+                key = (f"{side}.{register}", bit)
+                if key not in literal:
+                    sys.exit(f"prove_mutant: no latch {key[0]}[{bit}] in the miter")
+                terms.append(literal[key] ^ (1 - value))
+            node = terms[0]
+            for term in terms[1:]:
+                count += 1
+                added_ands.append(f"{2 * count} {node} {term}")
+                node = 2 * count
+            added_outputs.append(str(node))
+
+    head = 1 + inputs + latches + outputs
+    text = [f"aag {count} {inputs} {latches} {outputs + len(added_outputs)} {ands + len(added_ands)}"]
+    text += lines[1:head] + added_outputs + lines[head:head + ands] + added_ands + lines[head + ands:]
+    (work / "guarded.aag").write_text("\n".join(text))
+
+    # ABC reads binary AIGER only
+    convert = subprocess.run(["yosys", "-q", "-p", "read_aiger -module_name miter guarded.aag; write_aiger -zinit miter.aig"],
+                             cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return convert.returncode == 0 and (work / "miter.aig").exists()
 
 
 # ----------------------------------------------------------------------------
@@ -152,6 +231,8 @@ def run(name, out, timeout):
     start = time.time()
     build = subprocess.run(["yosys", "-q", "-l", "miter.log", "-s", "miter.ys"], cwd=work,
                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if build.returncode == 0 and MUTANTS[name].get("guards") and not add_guards(name, work):
+        return "error", time.time() - start
     if build.returncode != 0 or not (work / "miter.aig").exists():
         print(build.stdout[-3000:])
         return "error", time.time() - start

@@ -10,9 +10,9 @@ PYTHON ?= python3
 MUTANT_PROOF_DIR     ?= build/mutant_proofs
 MUTANT_PROOF_TIMEOUT ?= 3600
 
-# Proved mutants, and the control that the same flow must refute
-MUTANT_PROOFS  = engine_request_outside_moves
-MUTANT_CONTROL = control_clear_step_2
+# Proved mutants, and the controls that the same flow must refute
+MUTANT_PROOFS  = engine_request_outside_moves table_busy_kind_bit_1_stuck_0
+MUTANT_CONTROL = control_clear_step_2 control_guard_reachable
 
 # Still undecided, so kept out of mutant-proofs
 MUTANT_ATTEMPTS = lock_ok_stuck_1 control_engine_walk_stuck_0
