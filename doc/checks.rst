@@ -320,6 +320,29 @@ A control mutant must come out different.
 
    make -f tests/mutant_proofs.mk mutant-proofs
 
+The sign-off's mutant check gave the counts in the table below, with
+the bench of this branch and the draws of release 1.0.
+The check replaces only the mutants that its own short proof settles, so
+a mutant that the project's proof settles is still counted as a survivor
+there.
+
+.. table:: Sign-off mutant counts
+
+   =====  =======  ===========  ===========  ===================================
+   Level  Draw     Release 1.0  This bench   Survivors
+   =====  =======  ===========  ===========  ===================================
+   Slice  All      29 of 30     29 of 30     11, proved equivalent by the
+                                             project's proof
+   Slice  Control  17 of 20     18 of 20     97 (open), 98 (proved equivalent
+                                             by the project's proof)
+   Top    All      30 of 30     30 of 30     None
+   Top    Control  19 of 20     20 of 20     None
+   =====  =======  ===========  ===========  ===================================
+
+Slice mutant 95 and top mutant 95 are caught by the hazards run (testbench
+notes, section 3), and the answers to every survivor are kept in the
+testbench notes (section 9).
+
 9. Faults the checks were seen to fail on
 =========================================
 
@@ -350,4 +373,12 @@ Each check was run on the faulty inputs in the table below and failed.
    activity        staged resizes of 64 and 128 sets                       of 4,000 window cycles
    Mutant proofs   Post-reset clear stepping by two                        Refuted in frame 2
    Mutant proofs   Engine walk request stuck at 0                          Undecided after 29 minutes
+   Mutant proofs   Table-busy mutant with a guard on issue kind 6, which   Refuted, guard output in
+                   the post-reset clear writes                             frame 1
+   Hazards run     Slice mutant 95, in-flight view index compare           Second miss in the last entry
+                   inverted                                                not answered in 400 cycles,
+                                                                           seeds 1 and 2
+   Hazards run     Top mutant 95, install flag of entry 1 of slice 0       Round 7 of the hit stream
+                   cleared without an install                              answers in 9 to 12 cycles,
+                                                                           seeds 1 and 2
    ==============  ======================================================  ===============================
