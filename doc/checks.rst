@@ -15,6 +15,10 @@ Each script prints one line with its figure and PASS or FAIL, and exits
 with 0 only on PASS.
 A missing file, an unread line or section, a crash or a time-out is a
 FAIL.
+Each check first tests the tools and Python modules of its later steps
+(scripts/require.sh, and ir_context.py itself), so that a missing one
+stops it at once and not after its solves or simulations.
+``make deps`` installs the system packages and Python modules.
 
 The scripts are listed in the table below.
 
@@ -381,4 +385,10 @@ Each check was run on the faulty inputs in the table below and failed.
    Hazards run     Top mutant 95, install flag of entry 1 of slice 0       Round 7 of the hit stream
                    cleared without an install                              answers in 9 to 12 cycles,
                                                                            seeds 1 and 2
+   Preflight       make own-checks-ready with the system's Python, which   Stops: matplotlib missing
+                   had no matplotlib
+   Preflight       make scan-shift-slice with the simulator named          Stops: tool missing, before
+                   ``nosim``                                               the chain trace
+   Preflight       ir_context.py on that Python, and with                  Stops in under a second,
+                   ``--openroad nosuchtool``                               before any solve
    ==============  ======================================================  ===============================
