@@ -259,6 +259,49 @@ The findings are given in the table below.
        section 9.1.
      - workload run (998.2 R and 993.0 W beats, 999 requests per 1,000
        cycles); make workload-activity; run 024, section 4
+   * - P3
+     - Slice mutant 11, the table-busy compare with bit 1 of the issue
+       kind stuck at 0, survived release 1.0 and was not analysed. It
+       differs from the design only while the issue register holds
+       kind 7, which no slot choice writes.
+     - minor
+     - Proved equivalent at the slice's ports by induction, with a
+       guard output (kind 7 held) that the proof must also keep low, so
+       a wrong guard can only fail it. The sign-off's own short proof
+       still counts it as a survivor.
+     - make -f tests/mutant_proofs.mk mutant-proofs (proof in 265 s; a
+       guard on kind 6, which the clear writes, refuted as control)
+   * - P4
+     - Slice mutant 95, the in-flight view index compare inverted,
+       survived. The last buffer entry's in-flight flag is then cleared
+       by every other entry's install but not by its own.
+     - minor
+     - A hazards case holds every other entry's fill and sends two
+       misses in a row into the last entry, whose second answer is due
+       within 400 cycles.
+     - hazards (caught in the sign-off's mutant check)
+   * - P5
+     - The top's control mutant 95, entry 1's install flag of slice 0
+       cleared without an install, survived. An install right after a
+       request from input queue slot 1 is then issued twice, which
+       shows only in timing.
+     - minor
+     - A hazards case lets entry 1's fill go one cycle later in each of
+       12 rounds of a hit stream, so the install follows every queue
+       slot, and no hit may answer more than 2 cycles after the
+       fastest of its round.
+     - hazards (caught in the sign-off's mutant check)
+   * - P6
+     - Slice mutant 97, lock_ok stuck at 1, is neither caught nor
+       proved. It would let a miss go ahead without a lock record,
+       which by the scheduling argument never happens.
+     - minor
+     - None yet. Induction over register correspondence (2,055 s),
+       property-directed reachability (900 s) and induction with two
+       guards on the record states (1,532 s) all ended undecided. A
+       bounded search was not run, since any trace needs more than 260
+       cycles for the clear after reset.
+     - Listed as a miss in the testbench notes, section 8
    * - P7
      - A clean-checkout make signoff on a machine without matplotlib
        solved the in-context drop for 37 minutes and then stopped at
