@@ -245,10 +245,10 @@ The items below are open at release 1.0 (run 023).
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
 - DRC ran on sampled windows of the final layouts, 55.6% of the
-  slice's and 46.9% of the top's with the further draws.
-- Four slice mutants (one of the 30 drawn from all logic, three of the
-  20 control mutants) and one of the top's 20 control mutants survive
-  the testbench. One of the slice's, the engine request outside its
-  move state, is proved equivalent at the slice's ports, and lock_ok
-  stuck at 1 is neither caught nor proved.
+  slice's and 55.6% of the top's with the further draws.
+- Three slice mutants (one of the 30 drawn from all logic, two of the
+  20 control mutants) survive the testbench, and none of the top's.
+  Two of them, the table-busy compare and the engine request outside
+  its move state, are proved equivalent at the slice's ports, and
+  lock_ok stuck at 1 is neither caught nor proved.
 
