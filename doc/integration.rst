@@ -170,24 +170,34 @@ The slices use M1 to M6, with their supply pins on M6.
    ===================  ===================================  ===================================
 
 
-The block draws 159.36 mW on the power-virus workload at the typical
-corner (run 023), 152.3 mW of it in the eight slices, whose SRAMs draw
-13.09 mW of each slice's 19.04 mW.
-The static drop at that power is given in the table below, on each
-basis that was analysed.
+The block draws 177.68 mW over the power-virus window at the typical
+corner (run 025), 165.1 mW of it in the eight slices, whose SRAMs draw
+13.18 mW of each slice's 20.64 mW.
+Every power and drop figure of release 1.1 is read over the workload
+run's virus window, the 4,000 cycles from workload_window_start_ns to
+workload_window_end_ns, in which all eight slices migrate while fills
+and write-backs stream at their bounds.
+Release 1.0's figures were read over the whole workload run, in which
+the block drew 159.36 mW (run 023).
+The static drop is given in the table below, on each basis that was
+analysed.
 Every figure rests on the SRAMs' abstract power and is an estimate.
 
-.. table:: Static drop on the workload, run 023
+.. table:: Static drop over the virus window, run 025
 
    ===================================  =========  =========  ========================
    Basis                                VDD        VSS        Analysis
    ===================================  =========  =========  ========================
-   Slice alone, fed at its M6 pins      0.148%     0.158%     Slice sign-off
-   Top, each slice drawn at one point   1.050%     1.048%     Top sign-off
-   Sum of both, 1.25x, worst slice      1.497%     1.507%     IR sum
-   Flat block, slices in context        0.417%     0.431%     In-context analysis
-   Same at 1.25x                        0.521%     0.539%     In-context analysis
+   Slice alone, fed at its M6 pins      0.147%     0.160%     Slice sign-off
+   Top, each slice drawn at one point   1.141%     1.139%     Top sign-off
+   Sum of both, 1.25x, worst slice      1.610%     1.625%     IR sum
+   Flat block, slices in context        0.429%     0.454%     In-context analysis
+   Same at 1.25x                        0.537%     0.567%     In-context analysis
    ===================================  =========  =========  ========================
+
+The drop of every basis over the whole run and over the window, on
+release 1.0's stimulus and on the present one, is tabled in the run 025
+record, section 4.
 
 The in-context analysis solves the whole block as one grid fed at the
 bumps, with every cell and SRAM at its place, and is described in the
@@ -228,7 +238,7 @@ every SRAM disabled.
 9. Open items
 =============
 
-The items below are open at release 1.0 (run 023).
+The items below are open at release 1.1 (run 025).
 
 - Global routing leaves 64 GCell edges of the slice and 11 of the top
   over their adjusted capacity, all with free tracks, and detailed

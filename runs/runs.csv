@@ -27,3 +27,5 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 023,ormara_mc,sign-off,32890,37.9,0.0,12.2,11,0,5102.5,netlist rebuilt from the current sources; M5 straps every 2.7 um; M8 and M9 straps 1.5 um at 5 um; routed setup margin 40 ps; release 1.0: SIGNOFF PASS,023_release.rst
 024,ormara_slice,power and drop,26501,89.3,0.0,13.3,64,0,4613.6,release 1.0 layouts; power over the virus window: 19.04 -> 21.28 mW; drop 0.158 -> 0.164%,024_power_window.rst
 024,ormara_mc,power and drop,32890,37.9,0.0,12.2,11,0,5102.5,release 1.0 layouts; power over the virus window: 159.36 -> 176.85 mW; drop 1.050 -> 1.173%; IR sum 1.507 -> 1.671% and flat block 0.539 -> 0.587% at 1.25x,024_power_window.rst
+025,ormara_slice,sign-off,26501,89.3,0.0,13.3,64,0,4613.6,release 1.1: release 1.0 layouts rebuilt unchanged; power over the virus window 20.64 mW; SIGNOFF PASS,025_release_1_1.rst
+025,ormara_mc,sign-off,32890,37.9,0.0,12.2,11,0,5102.5,release 1.1: power over the virus window 177.68 mW with fills and write-backs at their bounds; SIGNOFF PASS,025_release_1_1.rst
