@@ -103,6 +103,28 @@ mutant-proofs``, testbench notes section 8), which the sign-off's own
 short proof does not settle.
 lock_ok stuck at 1 is neither caught nor proved.
 
+The virus figures of the window, before and after the stimulus change,
+are given in the table below.
+The port figures come from the sign-off's bench run, and the SRAM and
+engine figures from ``make workload-activity`` at seed 1 (release 1.0's
+by the present probe on release 1.0's bench).
+Their bounds and what limits each are derived in the plan, section 9.1.
+
+.. table:: Virus window figures, releases 1.0 and 1.1
+
+   =====================================  ============  ============  ==========
+   Figure                                 Release 1.0   Release 1.1   Bound
+   =====================================  ============  ============  ==========
+   Requests per 1,000 cycles              1000          999           1000
+   AXI4 R beats per 1,000 cycles          359.5         998.2         1000
+   AXI4 W beats per 1,000 cycles          70.0          993.0         1000
+   Tag SRAM reads per cycle               0.629         0.532         0.66
+   Data SRAM reads per cycle              0.039         0.045         0.25
+   Colour-table reads per cycle           0.514         0.351         0.47
+   Lines moved per 1,000 cycles, slice    70.6          57.3          88
+   Empty issue slots per 1,000 cycles     127           123           0
+   =====================================  ============  ============  ==========
+
 3. Own checks
 =============
 
