@@ -89,6 +89,8 @@ The top's macro group is the eight slices at the slice's own power.
 
    SIGNOFF PASS ormara_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ormara_mc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   (--release) SIGNOFF PASS ormara_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   (--release) SIGNOFF PASS ormara_mc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    note: activity is counted from 11498 to 16498 ns of the run's 53161.9
    note: each ormara_slice counts with the 20.64 mW of its own run
    drop/VDD : 1.141 % (at most 1.6), 7.99 mV at u_slice3 (498.567, 66.677)
