@@ -385,6 +385,9 @@ Each check was run on the faulty inputs in the table below and failed.
    Hazards run     Top mutant 95, install flag of entry 1 of slice 0       Round 7 of the hit stream
                    cleared without an install                              answers in 9 to 12 cycles,
                                                                            seeds 1 and 2
+   Lock record     Scratch scheduler that lets a request overtake a        Induction fails; trace from
+   proof           pending record write                                    reset breaks lock_ok_held at
+                                                                           cycle 266
    Preflight       make own-checks-ready with the system's Python, which   Stops: matplotlib missing
                    had no matplotlib
    Preflight       make scan-shift-slice with the simulator named          Stops: tool missing, before

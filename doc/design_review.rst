@@ -296,12 +296,16 @@ The findings are given in the table below.
        proved. It would let a miss go ahead without a lock record,
        which by the scheduling argument never happens.
      - minor
-     - None yet. Induction over register correspondence (2,055 s),
-       property-directed reachability (900 s) and induction with two
-       guards on the record states (1,532 s) all ended undecided. A
-       bounded search was not run, since any trace needs more than 260
-       cycles for the clear after reset.
-     - Listed as a miss in the testbench notes, section 8
+     - The miter proofs (induction over register correspondence,
+       2,055 s; property-directed reachability, 900 s; induction with
+       two guards, 1,532 s) ended undecided. The property that makes
+       the mutant harmless, lock_ok high wherever the compare reads it,
+       is proved by k-induction on the slice with its buffer, data and
+       response queue cut free, in functional mode and with the input
+       queue never overrun. The sign-off still counts a survivor.
+     - make -f tests/lock_record_proof.mk lock-record-proof
+       lock-record-control lock-record-reach (testbench notes,
+       section 8)
    * - P7
      - A clean-checkout make signoff on a machine without matplotlib
        solved the in-context drop for 37 minutes and then stopped at

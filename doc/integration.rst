@@ -259,6 +259,7 @@ The items below are open at release 1.1 (run 025).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside
-  its move state, are proved equivalent at the slice's ports, and
-  lock_ok stuck at 1 is neither caught nor proved.
+  its move state, are proved equivalent at the slice's ports. The
+  third, lock_ok stuck at 1, is proved harmless only in functional
+  mode and with the slice's input queue never overrun.
 

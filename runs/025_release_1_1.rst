@@ -103,7 +103,10 @@ The slice's survivors 11 and 98 are proved equivalent at the slice's
 ports by the project's proofs (``make -f tests/mutant_proofs.mk
 mutant-proofs``, testbench notes section 8), which the sign-off's own
 short proof does not settle.
-lock_ok stuck at 1 is neither caught nor proved.
+lock_ok stuck at 1 is not caught, and the property that makes it
+harmless is proved only in functional mode with the slice's input queue
+never overrun (``make -f tests/lock_record_proof.mk lock-record-proof``,
+140 s, testbench notes section 8).
 
 The virus figures of the window, before and after the stimulus change,
 are given in the table below.
