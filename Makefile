@@ -8,6 +8,7 @@
 PYTHON ?= python3
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/census.mk
 
 .PHONY: synth model bench early check check-floorplan ci signoff
 
