@@ -4,13 +4,13 @@
 # ============================================================================
 
 PYTHON  ?= python3
-NETLIST ?= build/ormara_mc/final/ormara_mc.v
-OUT     ?= build/census
+CENSUS_NETLIST ?= build/ormara_mc/final/ormara_mc.v
+CENSUS_OUT     ?= build/census
 
 .PHONY: buffer-census
 buffer-census:
-	mkdir -p $(OUT)
-	rm -f $(OUT)/buffer_census.txt $(OUT)/buffer_census.csv $(OUT)/buffer_census.rst
-	$(PYTHON) scripts/buffer_census.py $(NETLIST) --drivers 10 \
-	  --csv $(OUT)/buffer_census.csv --rst $(OUT)/buffer_census.rst > $(OUT)/buffer_census.txt
-	cat $(OUT)/buffer_census.txt
+	mkdir -p $(CENSUS_OUT)
+	rm -f $(CENSUS_OUT)/buffer_census.txt $(CENSUS_OUT)/buffer_census.csv $(CENSUS_OUT)/buffer_census.rst
+	$(PYTHON) scripts/buffer_census.py $(CENSUS_NETLIST) --drivers 10 \
+	  --csv $(CENSUS_OUT)/buffer_census.csv --rst $(CENSUS_OUT)/buffer_census.rst > $(CENSUS_OUT)/buffer_census.txt
+	cat $(CENSUS_OUT)/buffer_census.txt
