@@ -22,6 +22,9 @@ LAYOUT_CTS_LIMITS = -max_skew 45
 # Routing layers of the top's hand-built clock trunk
 TRUNK_ROUTING_TCL = $(CURDIR)/tools/trunk_routing.tcl
 
+# Repair settings that the top's floorplan stage keeps in its database
+REPAIR_SETTINGS_TCL = $(CURDIR)/tools/repair_settings.tcl
+
 # $(1) result of the stage, $(2) hooks of the stage. The digest of the
 # hooks' content is kept beside the result, and the result is removed when
 # the digest changes, so that a stage follows content and not file dates.
@@ -84,7 +87,8 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   SRAM_VIEW_DIR=$$(SRAM_VIEW_DIR) \
   DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
   CTS_LIMITS='$$(LAYOUT_CTS_LIMITS)' \
-  TRUNK_ROUTING_TCL=$$(TRUNK_ROUTING_TCL) $(6)
+  TRUNK_ROUTING_TCL=$$(TRUNK_ROUTING_TCL) \
+  REPAIR_SETTINGS_TCL=$$(REPAIR_SETTINGS_TCL) $(6)
 
 $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil &: $$($(1)_NETLIST) $$($(1)_SDC)
 	@mkdir -p $$(@D)
@@ -97,7 +101,8 @@ $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil &: $$
 # The flow does not track its hooks, so the result of a stage whose hook
 # changed is removed, and that stage and the later ones run again.
 $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
-	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$$($(1)_DESIGN)/config.mk flow/scan_swap.tcl)
+	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$$($(1)_DESIGN)/config.mk flow/scan_swap.tcl $$(wildcard flow/$$($(1)_DESIGN)/floorplan_*.tcl) \
+	  $$(if $$(wildcard flow/$$($(1)_DESIGN)/floorplan_*.tcl),tools/repair_settings.tcl))
 	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl flow/$$($(1)_DESIGN)/pdn.tcl)
 	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
 	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl flow/clock_spread.tcl flow/scan_restitch.tcl flow/hold_cells.tcl $$(wildcard flow/$$($(1)_DESIGN)/clock_*.tcl))
