@@ -44,6 +44,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ormara_mc/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/ormara_mc/pins.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/ormara_mc/pdn.tcl
 
+# Scan swap as in the slice, then the repair settings that later stages
+# read from the database
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ormara_mc/floorplan_settings.tcl
+
 # The 164 request and response pins share the 10 um centre channel
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M3 M5 M7
