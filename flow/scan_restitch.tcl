@@ -218,11 +218,18 @@ foreach index $chains {
     set here_arrival [lindex [dict get $leaf_data $best] 2]
   }
 
-  # A synchronizer's first stage may go metastable, so it never ends a chain
+  # A synchronizer's first stage may go metastable, so it never ends a
+  # chain. The last flop that is no first stage moves to the end, which
+  # also serves a chain that ends in several first stages.
   set chain $ordered($index)
-  while {[string match *first_stage* [[lindex $chain end] getName]]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  set last_plain [expr {[llength $chain] - 1}]
+  while {$last_plain >= 0 && [string match *first_stage* [[lindex $chain $last_plain] getName]]} {
+    incr last_plain -1
   }
+  if {$last_plain < 0} {
+    error "scan restitch: chain $index holds only first stages"
+  }
+  set chain [concat [lreplace $chain $last_plain $last_plain] [list [lindex $chain $last_plain]]]
   if {[llength $chain] != [llength $flops]} {
     error "scan restitch: chain $index lost flops"
   }
