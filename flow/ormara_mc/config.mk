@@ -64,6 +64,13 @@ export MAX_ROUTING_LAYER     = M7
 # 0.5 the steering and landing buffers packed the spine centre, where all
 # the trial route's overflow lay. At 0.3 they spread along the spine.
 export PLACE_DENSITY = 0.30
+
+# Global placement weights nets by timing but adds no cells. Its own
+# repair had put 6,600 repeaters (inverter pairs and buffers) on long nets
+# ahead of any limit; design repair after placement buffers only the nets
+# that break one.
+export GPL_KEEP_OVERFLOW = 0
+
 export SCAN_CHAINS   = core_clk:16 core_clk:17 ring_clk:18
 export SCAN_ORIGIN_X = 20.0
 
