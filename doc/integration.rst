@@ -43,8 +43,8 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured window is 477.0 to 532.5 ps at the slow corner and 320.0
-to 370.0 ps at the fast corner (run 023), and the Liberty views of
+The measured window is 484.2 to 550.3 ps at the slow corner and 325.2
+to 384.9 ps at the fast corner (run 026), and the Liberty views of
 ormara_mc give the insertion delay as clock tree path arcs.
 The clock owner must balance the DRAM controller's tree against these
 figures.
@@ -86,19 +86,21 @@ nearest that mean as the reference.
 The FTL cluster and the DRAM controller must therefore time their side
 against a clock whose arrival equals the block's insertion delay at
 that corner.
-That reference is given for each corner in the table below (sign-off
-clock check of the top, run 023), measured from the clock pin.
+That reference is given for each corner in the table below, measured
+from the clock pin as the top's sign-off reads it (run 026, the clock
+arrival behind each port's input delay).
 The top's sign-off takes the mean over its own registers and the
-slices' timing views; read flat, with every slice register counted, it
-lies about 51 ps later at the slow corner (section 9).
+slices' timing views; read flat, with every slice register counted, the
+reference lies 25.6 ps later at the slow corner and 25.8 ps at the fast
+corner (section 9).
 
 .. table:: Clock reference of the port budgets
 
    =========  =========  ==========  =========  ==============================
    Clock      Slow       Typical     Fast       Ports timed against it
    =========  =========  ==========  =========  ==============================
-   core_clk   458.9 ps   361.8 ps    310.8 ps   Request, response, AXI4, test
-   ring_clk   51.8 ps    39.4 ps     32.6 ps    Register ring
+   core_clk   500.6 ps   394.0 ps    338.5 ps   Request, response, AXI4, test
+   ring_clk   91.4 ps    70.6 ps     59.9 ps    Register ring
    =========  =========  ==========  =========  ==============================
 
 The outside time allowed to each interface is given in the table below.
@@ -245,10 +247,14 @@ The items below are open at release 1.1 (run 025).
   routing ends with no violation at either level.
 - The port budgets count from the mean clock arrival of every
   register. The top's sign-off reads it as in section 4, while read
-  flat, with every slice register counted, it lies about 51 ps later at
-  the slow corner. The top keeps setup margin for the difference, and
-  flat timing passes with 18.0 ps, but a neighbour that times against
-  the later reference sees the block's input paths that much shorter.
+  flat, with every slice register counted, it lies 25.6 ps later at the
+  slow corner (run 026; 19.9 ps in run 025). The top's routed repair
+  keeps 40 ps of setup for the difference, and flat timing passes with
+  42.6 ps, but a neighbour that times against the later reference sees
+  the block's input paths that much shorter. Releases 1.0 and 1.1 gave
+  the difference as 51 ps and the reference as the port registers' mean
+  arrival (458.9 ps slow), where the budgets count from the register
+  nearest the mean of every register (490.8 ps slow in run 025).
 - Every SRAM figure rests on the kit's abstract and typical-only SRAM
   views: SRAM pin timing, SRAM power and therefore every drop figure
   are estimates.
