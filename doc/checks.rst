@@ -270,9 +270,9 @@ The drops rest on the abstract SRAM power and are estimates.
 6. Counts
 =========
 
-Two further scripts count what the sign-off does not total.
-Neither has a pass rule, and each stops with an error on input it
-cannot read.
+Three further scripts count what the sign-off does not total.
+None has a pass rule, and each stops with an error on input it cannot
+read.
 
 ``hold_census.py`` reads a final netlist and counts the hold buffers
 that routing repair inserted (instances named ``hold`` and a number).
@@ -281,6 +281,20 @@ inverter (an input port, a register, other logic or a block output),
 and by the first load behind it that is not a hold buffer.
 It also sums the standard-cell area from the cells' LEF sizes, with the
 SRAMs, hardened blocks, taps and fill left out.
+
+``buffer_census.py`` (``make buffer-census``) reads the top's final
+netlist and counts its placed instances by origin, from the name prefix
+that each step gives its cells, and stops on a name that no origin row
+matches.
+Each buffer and hold cell is then classed by the net that it serves,
+found by walking through buffers and hold cells to the first other
+driver and to every other load, in the order clock, scan, reset, ports,
+ring and configuration, spine, internal.
+Cells named by synthesis are placed in a unit by the registers, ports
+and slice pins that their cones reach, and the merge chains count as
+spine.
+Inverters end the walk, so inverter pairs are counted by origin only.
+The classes must add up to the buffers counted.
 
 ``drc_coverage.py`` reads the output folders of several runs of the drc
 check, each drawn with its own ``--seed``, and counts the windows of the
@@ -371,6 +385,10 @@ Each check was run on the faulty inputs in the table below and failed.
    In-context      Run 020's slice power report raised by 20%              19.9% to 20.0% over the
    drop                                                                    sign-off figures
    Hold census     A netlist with no instances                             Stops: no instances
+   Buffer census   Release 1.1's top with rebuffer790 renamed resize790    Stops: a name that matches no
+                                                                           origin row
+   Buffer census   The same netlist cut after 2,000,000 bytes              Stops: file ends inside a
+                                                                           statement
    DRC coverage    A drc folder with one of its 36 windows removed         Stops: 35 files for 36 windows
    DRC coverage    The same, with another window copied in its place       Stops: 35 distinct for 36
    Workload        The previous workload, whose window lay across          Engines walk 3,050 to 3,411

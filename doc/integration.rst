@@ -172,10 +172,10 @@ The slices use M1 to M6, with their supply pins on M6.
    ===================  ===================================  ===================================
 
 
-The block draws 177.68 mW over the power-virus window at the typical
-corner (run 025), 165.1 mW of it in the eight slices, whose SRAMs draw
-13.18 mW of each slice's 20.64 mW.
-Every power and drop figure of release 1.1 is read over the workload
+The block draws 176.82 mW over the power-virus window at the typical
+corner (run 026), 165.1 mW of it in the eight slices, whose SRAMs draw
+13.18 mW of each slice's 20.64 mW, and 11.71 mW in the top's own logic.
+Every power and drop figure of releases 1.1 and 1.2 is read over the workload
 run's virus window, the 4,000 cycles from workload_window_start_ns to
 workload_window_end_ns, in which all eight slices migrate while fills
 and write-backs stream at their bounds.
@@ -185,16 +185,16 @@ The static drop is given in the table below, on each basis that was
 analysed.
 Every figure rests on the SRAMs' abstract power and is an estimate.
 
-.. table:: Static drop over the virus window, run 025
+.. table:: Static drop over the virus window, run 026
 
    ===================================  =========  =========  ========================
    Basis                                VDD        VSS        Analysis
    ===================================  =========  =========  ========================
    Slice alone, fed at its M6 pins      0.147%     0.160%     Slice sign-off
    Top, each slice drawn at one point   1.141%     1.139%     Top sign-off
-   Sum of both, 1.25x, worst slice      1.610%     1.625%     IR sum
-   Flat block, slices in context        0.429%     0.454%     In-context analysis
-   Same at 1.25x                        0.537%     0.567%     In-context analysis
+   Sum of both, 1.25x, worst slice      1.611%     1.623%     IR sum
+   Flat block, slices in context        0.429%     0.453%     In-context analysis
+   Same at 1.25x                        0.536%     0.567%     In-context analysis
    ===================================  =========  =========  ========================
 
 The drop of every basis over the whole run and over the window, on
@@ -240,11 +240,15 @@ every SRAM disabled.
 9. Open items
 =============
 
-The items below are open at release 1.1 (run 025).
+The items below are open at release 1.2 (run 026).
 
-- Global routing leaves 64 GCell edges of the slice and 11 of the top
+- Global routing leaves 64 GCell edges of the slice and 34 of the top
   over their adjusted capacity, all with free tracks, and detailed
-  routing ends with no violation at either level.
+  routing ends with no violation at either level. The top's lie at the
+  spine's centre, where the response landing buffers, the H-tree's
+  centre and the eight response buses meet.
+- The top is laid out without the router's crosstalk cures, and no
+  crosstalk analysis of its nets into and over the slices exists.
 - The port budgets count from the mean clock arrival of every
   register. The top's sign-off reads it as in section 4, while read
   flat, with every slice register counted, it lies 25.6 ps later at the

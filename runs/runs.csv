@@ -29,3 +29,5 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 024,ormara_mc,power and drop,32890,37.9,0.0,12.2,11,0,5102.5,release 1.0 layouts; power over the virus window: 159.36 -> 176.85 mW; drop 1.050 -> 1.173%; IR sum 1.507 -> 1.671% and flat block 0.539 -> 0.587% at 1.25x,024_power_window.rst
 025,ormara_slice,sign-off,26501,89.3,0.0,13.3,64,0,4613.6,release 1.1: release 1.0 layouts rebuilt unchanged; power over the virus window 20.64 mW; SIGNOFF PASS,025_release_1_1.rst
 025,ormara_mc,sign-off,32890,37.9,0.0,12.2,11,0,5102.5,release 1.1: power over the virus window 177.68 mW with fills and write-backs at their bounds; SIGNOFF PASS,025_release_1_1.rst
+026,ormara_slice,sign-off,26501,89.3,0.0,13.3,64,0,4613.6,release 1.2: slice rebuilt unchanged (GDS content equal to release 1.1); power over the virus window 20.64 mW; SIGNOFF PASS,026_release_1_2.rst
+026,ormara_mc,sign-off,23587,68.0,0.0,12.6,34,0,4466.7,release 1.2: top recovered from 32890 to 23587 placed instances (no crosstalk cures; global placement adds no cells); power 177.68 -> 176.82 mW (top's own 12.57 -> 11.71); SIGNOFF PASS,026_release_1_2.rst
