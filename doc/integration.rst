@@ -265,7 +265,7 @@ The items below are open at release 1.2 (run 026).
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
 - DRC ran on sampled windows of the final layouts, 55.6% of the
-  slice's and 55.6% of the top's with the further draws.
+  slice's and 58.1% of the top's with the further draws (run 026).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside

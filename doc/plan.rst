@@ -444,6 +444,31 @@ netlists, runs 020 and 021).
    Both        61,153      10,069
    ==========  ==========  ==========  =================================
 
+6.6 Repair at the top
+---------------------
+
+The top's own logic is spread along a spine of 560 um, and most of its
+nets run between registers one slice apart or into slice pins, so
+repair decides its cell count.
+Repair buffers only the nets that break a slew, capacitance or timing
+limit.
+Global placement weights nets by timing but adds no cells, and the
+router's crosstalk cures, which buffer every net into or over a
+hardened block, are off, since the sign-off judges no crosstalk.
+With both in place the routed top holds 23,587 placed instances, of
+which 2,289 are design repair buffers and 2,244 timing repair cells
+(run 026), against 13,747 repair buffers before.
+
+The port budgets count from the register nearest the mean clock
+arrival of all registers (Ormara-MC integration notes, section 4).
+The top's own sign-off sees each slice through its views, and read
+flat, with every slice register counted, that register is clocked
+25.6 ps later at the slow corner (run 026; 19.9 ps in run 025), so the
+input ports' setup reads as much shorter flat.
+The top's routed repair therefore keeps 40 ps of setup, which covers
+that difference and the 6 ps by which it changed between the two
+layouts, and hold repair stops short of any path under it.
+
 7. Power
 ========
 
