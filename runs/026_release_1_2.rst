@@ -56,8 +56,9 @@ unchanged.
 
 Release 1.1's top held 32,890 placed instances.
 Its logs show where the repair cells came from.
-Design repair on the global routes found 8,424 nets "into or over
-blocks that need sharper edges" and put 9,028 buffers on 8,459 nets.
+Design repair on the global routes put 9,028 buffers on 8,459 nets,
+and its log counts 8,424 of them as nets into or over the slices that
+it buffers for faster edges.
 These are the router's crosstalk cures: every net that enters a slice
 or runs over one is buffered against neighbours that might switch with
 it.
