@@ -53,12 +53,19 @@ if {[llength $slice_instances] != 8} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# A caller may read each file its own way by defining this first
+if {[info procs flat_read_spef] == ""} {
+  proc flat_read_spef {file args} {
+    read_spef {*}$args $file
+  }
+}
+
 set top_spef   $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 if {$top_spef != "" && $slice_spef != ""} {
-  read_spef $top_spef
+  flat_read_spef $top_spef
   foreach instance $slice_instances {
-    read_spef -path $instance $slice_spef
+    flat_read_spef $slice_spef -path $instance
   }
 } elseif {!$ideal_clocks} {
   error "flat read: parasitics of both levels are needed at $corner"
@@ -111,5 +118,5 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # clock arrival, and a load set after a parasitics file is timed wrongly
 # until the file is read again, so the top's file is read a second time
 if {$top_spef != ""} {
-  read_spef $top_spef
+  flat_read_spef $top_spef
 }
