@@ -104,9 +104,10 @@ $(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$(SRAM_VIEWS)
 	$$(call restage,$$($(1)_RESULTS)/2_1_floorplan.odb,flow/common.mk flow/$$($(1)_DESIGN)/config.mk flow/scan_swap.tcl $$(wildcard flow/$$($(1)_DESIGN)/floorplan_*.tcl) \
 	  $$(if $$(wildcard flow/$$($(1)_DESIGN)/floorplan_*.tcl),tools/repair_settings.tcl))
 	$$(call restage,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,flow/pdn_check.tcl flow/$$($(1)_DESIGN)/pdn.tcl)
-	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
+	$$(call restage,$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl $$(wildcard flow/$$($(1)_DESIGN)/place_*.tcl))
 	$$(call restage,$$($(1)_RESULTS)/4_1_cts.odb,flow/cts_repair.tcl flow/clock_spread.tcl flow/scan_restitch.tcl flow/hold_cells.tcl $$(wildcard flow/$$($(1)_DESIGN)/clock_*.tcl))
-	$$(call restage,$$($(1)_RESULTS)/5_2_route.odb,flow/route_repair.tcl flow/hold_cells.tcl)
+	$$(if $$(wildcard flow/$$($(1)_DESIGN)/route_*.tcl),$$(call restage,$$($(1)_RESULTS)/5_1_grt.odb,$$(wildcard flow/$$($(1)_DESIGN)/route_*.tcl)))
+	$$(call restage,$$($(1)_RESULTS)/5_2_route.odb,flow/route_repair.tcl flow/hold_cells.tcl flow/xtalk_extract.tcl)
 	$$(call restage,$$($(1)_RESULTS)/6_final.odb,flow/$$($(1)_DESIGN)/config.mk $$(wildcard flow/$$($(1)_DESIGN)/layer_*.tcl))
 
 # Views for the checks that read DEF and Verilog
