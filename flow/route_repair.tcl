@@ -25,6 +25,8 @@ proc report_routed_slack {file} {
 set review $::env(REPORTS_DIR)/5_2_route_review
 file mkdir $review
 
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Slack as routed
 # ----------------------------------------------------------------------------
@@ -33,6 +35,65 @@ read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_before.spef
 report_routed_slack $review/summary_before.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -digits 1 > $review/hold_fast_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair under the crosstalk bound
+# ----------------------------------------------------------------------------
+
+# Couplings count twice on late paths and not at all on early ones, so that
+# drivers are sized and hold cells placed for aggressors switching against
+# or with each victim. A level repairs hold under this bound only where it
+# names a margin: without switching windows the bound asked for 1,362 hold
+# cells at the top, where the crosstalk check, with windows, finds misses
+# on port paths and a few chain steps only.
+proc read_bound_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner -max -coupling_reduction_factor 2 $spef
+    read_spef -corner $corner -min -coupling_reduction_factor 0 $spef
+  }
+}
+
+set ::xtalk_extract_script [file join [file dirname [info script]] xtalk_extract.tcl]
+proc extract_with_couplings {name} {
+  set def  $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  exec env XTALK_DEF=$def XTALK_SPEF=$spef openroad -no_init -no_splash -exit \
+    $::xtalk_extract_script > $::env(LOG_DIR)/$name.log 2>@1
+  file delete $def
+  return $spef
+}
+
+source [file join [file dirname [info script]] hold_cells.tcl]
+set xtalk_repair [expr {[info exists ::env(ROUTE_XTALK_REPAIR)] && $::env(ROUTE_XTALK_REPAIR)}]
+if {$xtalk_repair} {
+  set coupled [extract_with_couplings 5_2_route_coupled_before]
+  read_bound_parasitics $coupled
+  report_routed_slack $review/summary_bound_before.txt
+  repair_timing -setup -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
+
+  # The port budgets count from a reference register, whose clock the bound
+  # moves too, so every port would pay the bound twice. Port paths are left
+  # to the repair below and judged by the crosstalk check, which holds the
+  # reference at its nominal time.
+  if {[info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]} {
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+    hold_cells_only 1
+    repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
+    hold_cells_only 0
+    unset_path_exceptions -hold -from [all_inputs]
+    unset_path_exceptions -hold -to [all_outputs]
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+  }
+  report_routed_slack $review/summary_bound_repaired.txt
+
+  # Back to the extracted wires for the repairs below
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_before.spef
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Hold repair as an ECO
@@ -45,14 +106,13 @@ if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
   set route_setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 
-source [file join [file dirname [info script]] hold_cells.tcl]
-global_route -start_incremental
 if {$route_setup_margin > 0} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
 hold_cells_only 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $route_setup_margin
 hold_cells_only 0
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
@@ -70,3 +130,8 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
   -fields {fanout capacitance slew} -digits 1 > $review/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -digits 1 > $review/hold_fast.rpt
+
+if {$xtalk_repair} {
+  read_bound_parasitics [extract_with_couplings 5_2_route_coupled]
+  report_routed_slack $review/summary_bound.txt
+}

@@ -71,5 +71,5 @@ esac
 session window
 
 # The refined files are large and rebuilt from the pin table when needed
-rm -rf "$work/refined"
+[ "${XTALK_KEEP_REFINED:-0}" = 1 ] || rm -rf "$work/refined"
 echo "xtalk timing: $scene DONE"

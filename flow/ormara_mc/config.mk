@@ -40,6 +40,11 @@ export TOP_WEST_STRIP   = 20.0
 export TOP_CHANNEL      = 10.0
 export TOP_MARGIN_SOUTH = 8.0
 
+# Soft blockage east of the host channel at the spine's middle, where the
+# host wires turn and the response buses meet (plan section 5.2)
+export TOP_CENTRE_KEEPOUT_WIDTH  = 40.0
+export TOP_CENTRE_KEEPOUT_HEIGHT = 30.0
+
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ormara_mc/macros.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/ormara_mc/pins.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/ormara_mc/pdn.tcl
@@ -119,6 +124,14 @@ export ROUTE_HOLD_MARGIN     = 10
 # port's bit 96 registers have short and long paths through the same
 # cells, and at 60 ps hold repair could leave them only 0.1 ps.
 export ROUTE_SETUP_MARGIN    = 40
+
+# The host port wires are routed at double spacing, and setup is repaired
+# again under the crosstalk bound; hold is not, as the slice's is, since
+# without switching windows the bound asked for 1,362 hold cells here
+# (plan section 6.7)
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/ormara_mc/route_channel.tcl
+export ROUTE_XTALK_REPAIR       = 1
+export ROUTE_XTALK_SETUP_MARGIN = 0
 
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis; they take the extraction rules' figures

@@ -9,3 +9,5 @@ source [file join [file dirname [info script]] .. scan_swap.tcl]
 if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
   source $::env(REPAIR_SETTINGS_TCL)
 }
+
+source [file join [file dirname [info script]] floorplan_centre.tcl]

@@ -73,3 +73,10 @@ export HOLD_SLACK_MARGIN = -30
 # name of its own.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = 10
+
+# The routed slice is repaired again with its couplings charged twice on
+# late paths and not at all on early ones, which bounds crosstalk without
+# switching windows (plan section 6.7)
+export ROUTE_XTALK_REPAIR       = 1
+export ROUTE_XTALK_SETUP_MARGIN = 0
+export ROUTE_XTALK_HOLD_MARGIN  = 0

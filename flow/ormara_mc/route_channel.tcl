@@ -1,0 +1,41 @@
+# ============================================================================
+# route_channel.tcl
+# Double spacing for the host port wires
+# ============================================================================
+
+# The request and response wires run 130 um down the north row's centre
+# channel side by side, and all of them switch in the same cycle, so each
+# one's neighbours are its aggressors. Under the crosstalk bound the
+# response outputs and request inputs missed setup and hold by up to 60 ps.
+# Double spacing on these nets halves their couplings at the cost of
+# tracks in the channel, which has three times the tracks they need.
+set channel_ports [get_ports {req_valid req_data[*] req_ready resp_valid resp_data[*] resp_ready}]
+if {[llength $channel_ports] != 164} {
+  error "channel: [llength $channel_ports] host ports, 164 expected"
+}
+
+create_ndr -name host_channel -spacing *2
+set channel_nets {}
+foreach port $channel_ports {
+  set net [get_nets -of_objects $port]
+  lappend channel_nets [get_name $net]
+
+  # The port buffer's other net carries the rest of the way down
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_property $pin instance]
+    if {![regexp {^(input|output)[0-9]+$} [get_name $cell]]} {
+      continue
+    }
+    foreach other [get_pins -of_objects $cell -filter "direction != [get_property $pin direction]"] {
+      set other_net [get_nets -quiet -of_objects $other]
+      if {$other_net != ""} {
+        lappend channel_nets [get_name $other_net]
+      }
+    }
+  }
+}
+set channel_nets [lsort -unique $channel_nets]
+foreach name $channel_nets {
+  assign_ndr -ndr host_channel -net $name
+}
+puts "channel: double spacing on [llength $channel_nets] nets of the 164 host ports"
