@@ -70,7 +70,8 @@ if {$xtalk_repair} {
   set coupled [extract_with_couplings 5_2_route_coupled_before]
   read_bound_parasitics $coupled
   report_routed_slack $review/summary_bound_before.txt
-  repair_timing -setup -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN) {*}[expr {
+    [info exists ::env(ROUTE_XTALK_SIZING_ONLY)] && $::env(ROUTE_XTALK_SIZING_ONLY) ? "-skip_buffering" : ""}]
 
   # The port budgets count from a reference register, whose clock the bound
   # moves too, so every port would pay the bound twice. Port paths are left

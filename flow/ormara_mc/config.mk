@@ -113,9 +113,12 @@ export HOLD_SLACK_MARGIN = -30
 # ----------------------------------------------------------------------------
 
 # Hold is repaired again on the extracted wires after routing, as in the
-# slice
+# slice, to 8 ps. The top's paths read the same flat as alone, so the
+# slice's 10 ps, which covers the flat reading inside a slice, is not
+# needed here, and the top's sizing for crosstalk left it 98 instances
+# over its 24,000 at 10 ps.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
-export ROUTE_HOLD_MARGIN     = 10
+export ROUTE_HOLD_MARGIN     = 8
 
 # The port budgets count from the mean clock arrival of all registers.
 # Read flat, that mean takes in every slice register and lies about 50 ps
@@ -126,12 +129,14 @@ export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_SETUP_MARGIN    = 40
 
 # The host port wires are routed at double spacing, and setup is repaired
-# again under the crosstalk bound; hold is not, as the slice's is, since
-# without switching windows the bound asked for 1,362 hold cells here
-# (plan section 6.7)
+# again under the crosstalk bound by sizing drivers only, since buffers
+# would take the top past its 24,000 instances. Hold is not repaired
+# under the bound, as the slice's is: without switching windows it asked
+# for 1,362 hold cells here (plan section 6.7).
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/ormara_mc/route_channel.tcl
 export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
+export ROUTE_XTALK_SIZING_ONLY  = 1
 
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis; they take the extraction rules' figures
