@@ -6,11 +6,12 @@ Ormara-MC own checks
 ========
 
 The sign-off command judges each level alone.
-Six short scripts of the project measure what it leaves out: the scan
+Seven short scripts of the project measure what it leaves out: the scan
 shift through every chain, the SLVT share over all levels, the core
 clock window and the setup and hold slack across the hierarchy, the
-static drop of the slice and the top added together, and the static
-drop of the flat block with every slice in context.
+static drop of the slice and the top added together, the static drop of
+the flat block with every slice in context, and the delay that crosstalk
+can add at each level and flat.
 Each script prints one line with its figure and PASS or FAIL, and exits
 with 0 only on PASS.
 A missing file, an unread line or section, a crash or a time-out is a
@@ -35,6 +36,8 @@ The scripts are listed in the table below.
    In-context      scripts/ir_context.py             flat drop at 1.25x     At most 3% of the supply, and
    drop                                                                     each level alone within 1% of
                                                                             its sign-off
+   Crosstalk       scripts/xtalk_*.py, .tcl, .sh     setup, hold (ps),      No negative slack, or a miss
+                                                     window bound           listed with its worst figure
    ==============  ================================  =====================  ==============================
 
 The simulator call of the scan shift is kept with the other tool rules
@@ -361,8 +364,113 @@ Slice mutant 95 and top mutant 95 are caught by the hazards run (testbench
 notes, section 3), and the answers to every survivor are kept in the
 testbench notes (section 9).
 
-9. Faults the checks were seen to fail on
-=========================================
+9. Crosstalk delta delay
+========================
+
+9.1 Views
+---------
+
+The sign-off extracts each level once with its couplings kept: a
+coupling of 0.1 fF or more stays a capacitor between the two nets, and
+a smaller one is grounded.
+The check reads those files and times each level alone (the slice with
+its SRAM views, the top with the slice's timing views) and the flat
+block (section 4.1), at the slow and the fast corner, in func and in
+scan_shift.
+Each scene is timed in four views, which differ only in how the
+couplings are charged, as the table below gives.
+
+.. table:: Crosstalk views
+
+   ==========  =========================================================  ===============================
+   View        Couplings                                                  Use
+   ==========  =========================================================  ===============================
+   nominal     Once to ground on both sides                               Slack without crosstalk
+   converted   As nominal, port budgets on the nominal reference time     Basis of the comparison
+   bound       Twice on late paths, not at all on early paths             Bound without switching windows
+   window      As bound where the aggressor's switching window meets the  Judged
+               victim's, once on both sides where it does not
+   ==========  =========================================================  ===============================
+
+Late paths are the data and launch clock paths of setup checks and the
+capture clock paths of hold checks, and early paths the others, so the
+bound slows a victim whose aggressors switch against it and speeds one
+whose aggressors switch with it, each on the side that hurts.
+Clock reconvergence pessimism removal is kept, because a common clock
+path cannot be early and late in one cycle.
+
+9.2 Port budgets
+----------------
+
+The port budgets count from the clock arrival at a reference register
+(integration notes, section 4).
+A neighbour balances its own tree against that arrival as it is without
+crosstalk, so the converted, bound and window views fix each budget at
+the reference's nominal arrival and drop the reference pin.
+An input's external delay then gains the nominal late or early arrival,
+and an output's loses the arrival of the side on which it captures.
+A path delay that ignores clock latency and ends at an output reads the
+output's external delay as it stands, so it gets the shift back.
+The converted view must time every port as the nominal view does or
+harder, and a port that it times more kindly (two ring ports in
+scan_shift, by a path delay without a ``-to``) has the amount taken off
+its slack in the bound and window views.
+
+9.3 Switching windows
+---------------------
+
+The bound view gives every pin's early and late arrival and slew for
+each edge.
+A net's window for one edge runs from the earliest arrival at any of
+its pins less the slew there to the latest arrival plus the slew, and
+the rising and falling windows are kept apart.
+Windows are compared modulo the clock's period, and a net with arrivals
+of two clocks, no arrival at all, or a window longer than the period
+may switch at any time.
+Since the trees hold no inverter (the check counts them), a clock net
+is delayed as a victim only on its rising edge, and aggressors that
+switch only on its falling edge are charged once.
+The bound view's windows contain every window that a smaller charge
+gives, so the window view stays a bound.
+``xtalk_windows.py`` rewrites each file, and each slice instance's copy
+in the flat block, with every coupling grounded at its factor.
+
+9.4 Verdict and report
+----------------------
+
+The check passes when the window view meets setup and hold in every
+scene, or when each scene and side that misses is listed in
+``tests/xtalk_misses.tsv`` with a worst slack that the scene does not
+fall below.
+A missing log, table or slack line, a file that cannot be read, a node
+that belongs to no net and a session that fails are failures.
+``report.txt`` gives the worst slack of each scene in all four views,
+and for each level the victims by class: clock, reset, SRAM control,
+clock-gate enable, scan, ports, ring and configuration, spine and
+internal, with the first class that a net matches winning.
+For each class it gives the number of nets, the mean and largest
+coupling share (couplings over couplings and ground), and the worst
+victims with their three largest aggressors and the slack at their
+drivers, nominal and under the window bound.
+
+9.5 Limits
+----------
+
+The check does not cover the following.
+
+* Couplings between the top's wires and a slice's, which neither
+  level's extraction holds.
+  The top routes over the slices on M7 only, and the slices route up to
+  M6.
+* Couplings under 0.1 fF, which the extraction grounds and the bound
+  therefore charges once.
+* A victim's delay change from its aggressors' slew, which a
+  capacitance factor of two bounds only for ramps of similar slope.
+* Aggressors held constant in a mode, such as scan_en in func, which
+  are charged as switching.
+
+10. Faults the checks were seen to fail on
+==========================================
 
 Each check was run on the faulty inputs in the table below and failed.
 
@@ -412,4 +520,11 @@ Each check was run on the faulty inputs in the table below and failed.
                    ``nosim``                                               the chain trace
    Preflight       ir_context.py on that Python, and with                  Stops in under a second,
                    ``--openroad nosuchtool``                               before any solve
+   Crosstalk       Release 1.2's top alone, no listed miss                 Fails in 5 scene sides, setup
+                                                                           -8.1 ps
+   Crosstalk       Release 1.3's layouts before the misses were listed     Fails in 10 scene sides
+   Crosstalk       The top's bound-view pin table cut after 3,000,000      Stops: a line of 5 fields
+                   bytes                                                   where 12 are read
+   Crosstalk       The top's parasitics with one coupling's far node       Stops: the node belongs to
+                   renamed to an unknown net                               no net
    ==============  ======================================================  ===============================

@@ -43,8 +43,8 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured window is 484.2 to 550.3 ps at the slow corner and 325.2
-to 384.9 ps at the fast corner (run 026), and the Liberty views of
+The measured window is 473.4 to 531.5 ps at the slow corner and 318.5
+to 368.9 ps at the fast corner (run 027), and the Liberty views of
 ormara_mc give the insertion delay as clock tree path arcs.
 The clock owner must balance the DRAM controller's tree against these
 figures.
@@ -87,20 +87,22 @@ The FTL cluster and the DRAM controller must therefore time their side
 against a clock whose arrival equals the block's insertion delay at
 that corner.
 That reference is given for each corner in the table below, measured
-from the clock pin as the top's sign-off reads it (run 026, the clock
-arrival behind each port's input delay).
+from the clock pin as the top's sign-off reads it (run 027, the late
+clock arrival at the reference register, as the crosstalk check's
+nominal view reads it; the typical corner was not read in run 027 and
+keeps run 026's figure).
 The top's sign-off takes the mean over its own registers and the
 slices' timing views; read flat, with every slice register counted, the
-reference lies 25.6 ps later at the slow corner and 25.8 ps at the fast
-corner (section 9).
+reference lies 16.0 ps later at the slow corner and 17.1 ps at the fast
+corner (run 027; 25.6 ps slow in run 026).
 
 .. table:: Clock reference of the port budgets
 
    =========  =========  ==========  =========  ==============================
    Clock      Slow       Typical     Fast       Ports timed against it
    =========  =========  ==========  =========  ==============================
-   core_clk   500.6 ps   394.0 ps    338.5 ps   Request, response, AXI4, test
-   ring_clk   91.4 ps    70.6 ps     59.9 ps    Register ring
+   core_clk   492.4 ps   394.0 ps    331.6 ps   Request, response, AXI4, test
+   ring_clk   129.5 ps   70.6 ps     78.0 ps    Register ring
    =========  =========  ==========  =========  ==============================
 
 The outside time allowed to each interface is given in the table below.
@@ -172,10 +174,10 @@ The slices use M1 to M6, with their supply pins on M6.
    ===================  ===================================  ===================================
 
 
-The block draws 176.82 mW over the power-virus window at the typical
-corner (run 026), 165.1 mW of it in the eight slices, whose SRAMs draw
-13.18 mW of each slice's 20.64 mW, and 11.71 mW in the top's own logic.
-Every power and drop figure of releases 1.1 and 1.2 is read over the workload
+The block draws 178.19 mW over the power-virus window at the typical
+corner (run 027), 166.2 mW of it in the eight slices, whose SRAMs draw
+13.18 mW of each slice's 20.78 mW, and 11.95 mW in the top's own logic.
+Every power and drop figure since release 1.1 is read over the workload
 run's virus window, the 4,000 cycles from workload_window_start_ns to
 workload_window_end_ns, in which all eight slices migrate while fills
 and write-backs stream at their bounds.
@@ -185,16 +187,16 @@ The static drop is given in the table below, on each basis that was
 analysed.
 Every figure rests on the SRAMs' abstract power and is an estimate.
 
-.. table:: Static drop over the virus window, run 026
+.. table:: Static drop over the virus window, run 027
 
    ===================================  =========  =========  ========================
    Basis                                VDD        VSS        Analysis
    ===================================  =========  =========  ========================
-   Slice alone, fed at its M6 pins      0.147%     0.160%     Slice sign-off
-   Top, each slice drawn at one point   1.141%     1.139%     Top sign-off
-   Sum of both, 1.25x, worst slice      1.611%     1.623%     IR sum
-   Flat block, slices in context        0.429%     0.453%     In-context analysis
-   Same at 1.25x                        0.536%     0.567%     In-context analysis
+   Slice alone, fed at its M6 pins      0.143%     0.160%     Slice sign-off
+   Top, each slice drawn at one point   1.149%     1.146%     Top sign-off
+   Sum of both, 1.25x, worst slice      1.615%     1.633%     IR sum
+   Flat block, slices in context        0.427%     0.449%     In-context analysis
+   Same at 1.25x                        0.533%     0.562%     In-context analysis
    ===================================  =========  =========  ========================
 
 The drop of every basis over the whole run and over the window, on
@@ -237,39 +239,73 @@ held high, and the clock gates are transparent.
 test_mode also bypasses the reset synchronizers from the pins and holds
 every SRAM disabled.
 
-9. Open items
-=============
+9. Crosstalk
+============
 
-The items below are open at release 1.2 (run 026).
+The block's own crosstalk check bounds the delay that couplings can add
+(Ormara-MC own checks, section 9).
+It reads the sign-off's extraction, which keeps couplings of 0.1 fF and
+more, charges a coupling twice on late paths and not at all on early
+ones where the aggressor's switching window meets the victim's, and
+holds each port budget at the reference register's nominal arrival, as
+a neighbour sees it.
+The worst slack under that bound is given in the table below (run 027,
+func; slow corner for setup, fast for hold).
 
-- Global routing leaves 64 GCell edges of the slice and 34 of the top
+.. table:: Slack under the crosstalk bound
+
+   ===========  ==========  ==========  =========================================
+   Scene        Setup       Hold        Misses
+   ===========  ==========  ==========  =========================================
+   Slice alone  -4.2 ps     -17.3 ps    One SRAM data path; input ports
+   Top alone    +4.0 ps     -21.9 ps    Ports; scan steps between leaves
+   Flat block   -107.7 ps   -16.7 ps    Request broadcast into the slices; scan
+                                        steps and ports
+   ===========  ==========  ==========  =========================================
+
+The port paths miss hold at each level alone because the outside
+arrival stays at the nominal reference while the block's own capture
+clock carries its crosstalk.
+A neighbour whose launch clock shares the block's clock distribution
+sees less, and one that does not should allow 22 ps of hold on the
+block's inputs (the request, response and AXI4 ports).
+The flat setup miss lies inside the block, on the request broadcast
+from the spine's centre into the slices.
+The 164 host port wires are routed at double spacing through the north
+row's centre channel.
+Couplings between the block and the chip's wires above it, and between
+the top's wires and the slices' inside the block, were not analysed.
+The peak noise of couplings on quiet nets (glitch) is not analysed.
+
+10. Open items
+==============
+
+The items below are open at release 1.3 (run 027).
+
+- The crosstalk misses of section 9, listed in tests/xtalk_misses.tsv,
+  and no glitch analysis.
+- Global routing leaves 87 GCell edges of the slice and 22 of the top
   over their adjusted capacity, all with free tracks, and detailed
-  routing ends with no violation at either level. The top's lie at the
-  spine's centre, where the response landing buffers, the H-tree's
-  centre and the eight response buses meet.
-- The top is laid out without the router's crosstalk cures, and no
-  crosstalk analysis of its nets into and over the slices exists.
+  routing ends with no violation at either level. The top's lie west
+  of the host channel at the spine, where the host wires turn and the
+  response buses meet the landing buffers.
 - The port budgets count from the mean clock arrival of every
   register. The top's sign-off reads it as in section 4, while read
-  flat, with every slice register counted, it lies 25.6 ps later at the
-  slow corner (run 026; 19.9 ps in run 025). The top's routed repair
+  flat, with every slice register counted, it lies 16.0 ps later at the
+  slow corner (run 027; 25.6 ps in run 026). The top's routed repair
   keeps 40 ps of setup for the difference, and flat timing passes with
-  42.6 ps, but a neighbour that times against the later reference sees
-  the block's input paths that much shorter. Releases 1.0 and 1.1 gave
-  the difference as 51 ps and the reference as the port registers' mean
-  arrival (458.9 ps slow), where the budgets count from the register
-  nearest the mean of every register (490.8 ps slow in run 025).
+  49.3 ps, but a neighbour that times against the later reference sees
+  the block's input paths that much shorter.
 - Every SRAM figure rests on the kit's abstract and typical-only SRAM
   views: SRAM pin timing, SRAM power and therefore every drop figure
   are estimates.
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
-- DRC ran on sampled windows of the final layouts, 55.6% of the
-  slice's and 58.1% of the top's with the further draws (run 026).
+- DRC ran on the whole runs' windows of the release 1.3 layouts, 21.3%
+  of the slice's and 20.0% of the top's (run 027).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside
   its move state, are proved equivalent at the slice's ports. The
   third, lock_ok stuck at 1, is proved harmless only in functional
   mode and with the slice's input queue never overrun.
-

@@ -21,15 +21,43 @@ The design has two levels, listed in the table below.
 .. table:: Levels
 
    ============  ============  ======  =====================  ===================================
-   Level         Top module    Copies  Instances (estimate)   Macros
+   Level         Top module    Copies  Instances (planned)    Macros
    ============  ============  ======  =====================  ===================================
    Slice         ormara_slice  8       26,000                 1 fakeram7_64x28, 5 fakeram_256x128
-   Top           ormara_mc     1       14,000 own, 222,000    48, all inside the slices
+   Top           ormara_mc     1       16,400 own, 224,000    48, all inside the slices
    ============  ============  ======  =====================  ===================================
 
 The slice is a hardened partition.
 The top places its eight copies as macros and times them by their
 Liberty views.
+
+The top was first estimated at 14,000 instances of its own.
+Synthesis of the complete RTL gives 16,408 cells, and the count by unit
+in the table below replaces that estimate.
+The RTL fixes 7,449 registers, among them the 856 bits of the merge
+stages' second entries, which were added after the estimate, and behind
+every register that drives a true value stands an inverter at its QN
+pin (1,429 in all), because the kit's scan flip-flop has no Q output.
+Layout adds scan, the clock tree, port buffers, repair buffers and hold
+cells, and the routed top is held at 24,000 placed instances at most.
+
+.. table:: Top size by unit, synthesis
+
+   ===============================  ======  =========
+   Unit                             Cells   Registers
+   ===============================  ======  =========
+   merge_chain, write               6,202   2,732
+   response_collect                 3,466   2,089
+   migration_sequencer              2,107   985
+   merge_chain, read                1,697   684
+   axi_manager                      906     357
+   request_steer with skid buffer   1,069   345
+   ring_node                        510     137
+   config_regs                      199     46
+   round_robin_arbiter (9)          186     57
+   reset_tree and top glue          66      17
+   Total                            16,408  7,449
+   ===============================  ======  =========
 
 2. Slice
 ========
@@ -468,6 +496,55 @@ input ports' setup reads as much shorter flat.
 The top's routed repair therefore keeps 40 ps of setup, which covers
 that difference and the 6 ps by which it changed between the two
 layouts, and hold repair stops short of any path under it.
+In release 1.3 the difference is 16.0 ps (run 027).
+The 40 ps cover only that reading: crosstalk is answered apart, by the
+repair under the crosstalk bound of section 6.7 to 0 ps, and the top
+alone then keeps +4.0 ps under the window bound and +66.0 ps without
+it.
+
+6.7 Crosstalk
+-------------
+
+The sign-off judges no crosstalk, so the project bounds it with its own
+check on the sign-off's extraction (Ormara-MC own checks, section 9).
+A coupling counts twice on a late path and not at all on an early one,
+which bounds an aggressor switching against or with its victim without
+knowing when it switches.
+Without switching windows that bound failed every level on release
+1.2's layouts: the slice by 122 ps of setup and 25 ps of hold, the top
+by 31 and 37 ps, and the flat block by 122 and 42 ps (run 027).
+Clock nets carry 40% to 68% of their capacitance as couplings, the
+trunk's double width and spacing notwithstanding, because every wire
+that crosses the spine above or below the trunk couples to it.
+The check therefore charges the bound only where the aggressor's
+switching window meets the victim's, and a clock net as a victim only on
+its rising edge, since the trees hold no inverter.
+Data windows at this period are wide (half of them over 500 ps), so the
+windows mostly spare the clock trees.
+
+The layouts answer the bound at its causes, as follows.
+
+* The routed slice and top are extracted again with the sign-off's
+  engine, which books a third more of each net's capacitance as
+  coupling than the layout tool's own (39.7 pF against 25.9 pF in the
+  slice), and setup is repaired under the bound before hold repair.
+  The slice also repairs hold under the bound on its internal paths.
+  The top does not, because without windows that asked for 1,362 hold
+  cells, against 24,000 instances at most.
+* Port buffers keep their size during hold repair.
+  One input buffer of the request port had been sized into a hold cell
+  whose weak drive met the bound 60 ps late over the 130 um of the host
+  channel.
+* The 164 host port wires and the 97 request broadcast bits are routed
+  at double spacing, since all of them switch in the same cycle as
+  their neighbours.
+
+Port paths are judged against budgets fixed at the reference's nominal
+arrival, so each level alone also pays the crosstalk of its own clock
+tree against an outside world that has none.
+Their hold misses at each level alone are listed, and the flat block,
+where both ends of each path share the trunk, is the design's check of
+the interface.
 
 7. Power
 ========
