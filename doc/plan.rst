@@ -533,8 +533,8 @@ The layouts answer the bound at its causes, as follows.
   cells, against 24,000 instances at most.
 * Port buffers keep their size during hold repair.
   One input buffer of the request port had been sized into a hold cell
-  whose weak drive met the bound 60 ps late over the 130 um of the host
-  channel.
+  (HB2xp67), which then drove 125 um of the host channel under the
+  bound.
 * The 164 host port wires and the 97 request broadcast bits are routed
   at double spacing, since all of them switch in the same cycle as
   their neighbours.

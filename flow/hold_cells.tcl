@@ -13,8 +13,9 @@
 # A port buffer drives the wire between its pin and the logic, which at the
 # top runs 130 um down the host channel beside a hundred others that switch
 # in the same cycle. Hold repair once sized such a buffer into a hold cell,
-# whose weak drive then met the crosstalk bound 60 ps late, so the port
-# buffers are kept as they are while hold cells are inserted behind them.
+# whose weak drive then carried the whole channel under the crosstalk
+# bound, so the port buffers are kept as they are while hold cells are
+# inserted behind them.
 proc port_buffers {} {
   set found {}
   foreach cell [concat [get_cells -quiet input*] [get_cells -quiet output*]] {

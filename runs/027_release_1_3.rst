@@ -9,7 +9,7 @@ Release 1.3 adds the project's crosstalk check, answers it in both
 layouts and signs both levels off again.
 The RTL, the testbench, the bench run list and the power window are
 release 1.2's.
-The trials of sections 3 and 4 ran in a working clone from the same
+The trials of sections 2 and 3 ran in a working clone from the same
 synthesized netlists and were judged at global routing or, for
 crosstalk, with the check on the sign-off's extraction of each trial
 (``signoff run --only parasitics``).
