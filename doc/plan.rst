@@ -519,8 +519,8 @@ that crosses the spine above or below the trunk couples to it.
 The check therefore charges the bound only where the aggressor's
 switching window meets the victim's, and a clock net as a victim only on
 its rising edge, since the trees hold no inverter.
-Data windows at this period are wide (half of them over 500 ps), so the
-windows mostly spare the clock trees.
+Data windows at this period are wide (half of the top's about 500 ps or
+longer in release 1.2), so the windows mostly spare the clock trees.
 
 The layouts answer the bound at its causes, as follows.
 
