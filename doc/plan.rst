@@ -525,9 +525,10 @@ longer in release 1.2), so the windows mostly spare the clock trees.
 The layouts answer the bound at its causes, as follows.
 
 * The routed slice and top are extracted again with the sign-off's
-  engine, which books a third more of each net's capacitance as
-  coupling than the layout tool's own (39.7 pF against 25.9 pF in the
-  slice), and setup is repaired under the bound before hold repair.
+  engine, which books 39.7 pF of the slice's capacitance as coupling
+  where the layout tool's own extraction books 25.9 pF, and setup is
+  repaired under the bound before hold repair, at the top by sizing
+  drivers only.
   The slice also repairs hold under the bound on its internal paths.
   The top does not, because without windows that asked for 1,362 hold
   cells, against 24,000 instances at most.
@@ -535,9 +536,20 @@ The layouts answer the bound at its causes, as follows.
   One input buffer of the request port had been sized into a hold cell
   (HB2xp67), which then drove 125 um of the host channel under the
   bound.
-* The 164 host port wires and the 97 request broadcast bits are routed
-  at double spacing, since all of them switch in the same cycle as
-  their neighbours.
+* The 164 host port wires are routed at double spacing through the
+  north row's centre channel, since all of them switch in the same
+  cycle as their neighbours.
+  The request broadcast's 964 nets at double spacing as well took the
+  top to 25,429 instances, and were left at the default rule.
+
+The trunk and the H-tree carry double width and double spacing.
+Below them the tree builder gives the upper half of each tree's levels
+its default rule, double spacing, at both levels, and the nets at the
+registers keep the default width and spacing.
+The window bound asks for no more: no clock net misses as a victim
+once its aggressors' windows are read, the clock's share of the misses
+is its delay on the capture side of port paths, and most of the trunk's
+coupling is to wires that cross it, which spacing does not reach.
 
 Port paths are judged against budgets fixed at the reference's nominal
 arrival, so each level alone also pays the crosstalk of its own clock
