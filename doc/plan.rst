@@ -546,10 +546,10 @@ The trunk and the H-tree carry double width and double spacing.
 Below them the tree builder gives the upper half of each tree's levels
 its default rule, double spacing, at both levels, and the nets at the
 registers keep the default width and spacing.
-The window bound asks for no more: no clock net misses as a victim
-once its aggressors' windows are read, the clock's share of the misses
-is its delay on the capture side of port paths, and most of the trunk's
-coupling is to wires that cross it, which spacing does not reach.
+The analysis does not ask for more spacing on the trees.
+The clock's part in the remaining misses is its delay on the capture
+side of port paths and scan steps, and most of the trunk's coupling is
+to wires that cross it, which spacing does not reach.
 
 Port paths are judged against budgets fixed at the reference's nominal
 arrival, so each level alone also pays the crosstalk of its own clock
