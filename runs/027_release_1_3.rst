@@ -124,6 +124,30 @@ A 70% input budget for the request broadcast in the slice, as the fills
 have, made the slice size its pin buffers, but the slice pins' hold
 then asked the top for 1,300 more hold cells, and it was taken back.
 
+The worst slack by net class, read at each victim's driver, is given in
+the table below for both releases.
+A clock net's slack is that of the paths its edge clocks, and a dash
+marks a class without nets or without a timed path at its drivers.
+At the top the host ports' mean coupling share fell from 39% to 31%
+with the double spacing.
+
+.. table:: Worst slack under the window bound by class, func (ps)
+
+   =================  ===============  ===============  ===============  ===============
+   Class              Slice setup      Slice hold       Top setup        Top hold
+                      1.2 / 1.3        1.2 / 1.3        1.2 / 1.3        1.2 / 1.3
+   =================  ===============  ===============  ===============  ===============
+   Clock              -112.5 / -4.2    -18.6 / +5.9     -7.6 / +4.0      -5.4 / -16.3
+   Reset              +559.7 / +538.0  +15.1 / +26.3    +536.9 / +522.4  - / -
+   SRAM control       +15.2 / +40.0    -18.6 / +12.8    - / -            - / -
+   Clock-gate enable  +33.0 / +208.7   +21.7 / +23.4    +91.7 / +35.7    +24.2 / +8.7
+   Scan               +825.0 / +769.9  -10.3 / +8.4     +712.9 / +697.1  +2.7 / -11.0
+   Ports              -7.7 / +59.8     -20.2 / -17.3    -8.1 / +14.2     -23.9 / -21.9
+   Ring and config    - / -            - / -            +89.4 / +4.3     +3.5 / +4.6
+   Spine              - / -            - / -            +44.1 / +21.0    +10.0 / +13.6
+   Internal           -112.5 / -4.2    -20.2 / -17.3    -8.1 / +4.0      -23.9 / -21.9
+   =================  ===============  ===============  ===============  ===============
+
 The check's report by net class (``build/checks/xtalk/report.txt``)
 opens as follows for the top, setup at the slow corner.
 Each victim's slack is read at its driver, and share is its coupling
