@@ -301,8 +301,8 @@ The items below are open at release 1.3 (run 027).
   are estimates.
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
-- DRC ran on the whole runs' windows of the release 1.3 layouts, 21.3%
-  of the slice's and 20.0% of the top's (run 027).
+- DRC ran on sampled windows of the release 1.3 layouts, 55.6% of the
+  slice's and 41.9% of the top's with the further draws (run 027).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside

@@ -326,11 +326,11 @@ img/027_slice_VSS.png).
 6. Not done
 ===========
 
-DRC ran on the whole runs' windows of the new layouts, 36 of the
-slice's 169 (21.3%) and 379 of the top's 1,891 (20.0%), with no judged
-marker.
-No further draws were run for the new layouts, so the coverage is
-below release 1.2's (55.6% and 58.1% of the old layouts).
+DRC ran on sampled windows of the new layouts: the whole run and four
+further draws (seeds 2 to 5, ``make drc-draws``) covered 94 of the
+slice's 169 windows (55.6%), and the whole run and three draws (seeds 2
+to 4) 792 of the top's 1,891 (41.9%, against 58.1% of release 1.2's
+top with six draws), with no marker in a judged rule.
 The crosstalk check does not cover couplings between the top's wires
 and a slice's, which neither extraction holds, couplings under 0.1 fF,
 or aggressors held constant in a mode.
