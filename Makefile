@@ -10,6 +10,7 @@ PYTHON ?= python3
 include $(sort $(wildcard tools/*.mk))
 include scripts/census.mk
 include scripts/xtalk.mk
+include scripts/glitch.mk
 
 .PHONY: synth model bench early check check-floorplan ci signoff
 
@@ -142,7 +143,8 @@ REQUIRE = PYTHON=$(PYTHON) bash scripts/require.sh
 IR_CONTEXT_NEEDS = --tool openroad --module numpy --module matplotlib
 
 own-checks-ready:
-	$(REQUIRE) own-checks --tool signoff --tool $(LAYOUT_EXE) --tool $(SIMULATOR_EXE) $(IR_CONTEXT_NEEDS)
+	$(REQUIRE) own-checks --tool signoff --tool $(LAYOUT_EXE) --tool $(SIMULATOR_EXE) --tool ngspice \
+	  $(IR_CONTEXT_NEEDS)
 
 vt-share:
 	$(REQUIRE) vt-share
@@ -168,7 +170,7 @@ ir-sum:
 	  --top-report $(SIGNOFF_TOP)/report.json --top-ir $(SIGNOFF_TOP)/ir \
 	  --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
 
-own-checks: scan-shift vt-share clock-window flat-timing xtalk-timing ir-sum ir-context
+own-checks: scan-shift vt-share clock-window flat-timing xtalk-timing glitch ir-sum ir-context
 
 # Further draws of the drc check on the final layouts, each in a folder of
 # its own, and the share of each die's windows that the whole run and the
