@@ -6,7 +6,8 @@
 GLITCH_OUT    ?= build/checks/glitch
 GLITCH_LEVELS ?= slice top flat
 GLITCH_JOBS   ?= 3
-GLITCH_MISSES ?=
+GLITCH_PROCS  ?= 6
+GLITCH_MISSES ?= tests/glitch_misses.tsv
 GLITCH_SLICE_VIEWS ?= build/ormara_slice/final
 
 # Input ports are held by the constraints' driving cell, which the
@@ -50,7 +51,7 @@ glitch: noise-margins glitch-slews
 	$(PYTHON) scripts/xtalk_glitch.py --levels $(subst $(space),$(comma),$(GLITCH_LEVELS)) \
 	  --top-spef $(SIGNOFF_TOP)/parasitics/SS.spef --slice-spef $(SIGNOFF_SLICE)/parasitics/SS.spef \
 	  --margins $(GLITCH_OUT)/margins.csv --slews $(GLITCH_OUT)/slews \
-	  $(addprefix --sram-lib ,$(SRAM_VIEWS)) --out $(GLITCH_OUT) \
+	  $(addprefix --sram-lib ,$(SRAM_VIEWS)) --out $(GLITCH_OUT) --jobs $(GLITCH_PROCS) \
 	  $(if $(GLITCH_MISSES),--misses $(GLITCH_MISSES))
 
 comma := ,

@@ -767,6 +767,7 @@ class Scene:
                         aggressors.append((other, found[edge] * 1e-12 / SLEW_SPAN))
                     entry = {"net": net.name, "class": net_class, "direction": direction, "peak": 0.0,
                              "driver": net.driver[0][3] or PORT_DRIVER, "wire": net.res,
+                             "source": net.driver[0][1] or net.driver[0][2],
                              "margin": receivers[0][1][edge], "ratio": 0.0, "resistance": holding, "total": total,
                              "share": 0.0, "receiver": receivers[0][2], "aggressors": [], "basis": "none switching"}
                     # Coarse bound: the network's impulse responses are
@@ -855,12 +856,14 @@ def report(level, scene, rows, count, notes, quiet, out, misses, matched):
 def write_table(path, rows):
     with open(path, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["net", "class", "direction", "peak_mV", "margin_mV", "ratio", "basis", "driver", "hold_ohm",
-                         "wire_ohm", "total_fF", "switching_share", "receiver", "aggressors"])
+        writer.writerow(["net", "class", "direction", "peak_mV", "margin_mV", "ratio", "basis", "driver",
+                         "driver_instance", "hold_ohm", "wire_ohm", "total_fF", "switching_share", "receiver",
+                         "aggressors"])
         for row in sorted(rows, key=lambda r: -r["ratio"]):
             receiver = row["receiver"]
             writer.writerow([row["net"], row["class"], row["direction"], f"{row['peak'] * 1e3:.3f}",
                              f"{row['margin'] * 1e3:.1f}", f"{row['ratio']:.4f}", row["basis"], row["driver"],
+                             row["source"],
                              f"{row['resistance']:.0f}", f"{row['wire']:.0f}", f"{row['total']:.3f}", f"{row['share']:.3f}",
                              receiver[2] if receiver[0] == "port" else f"{receiver[1]}/{receiver[2]}",
                              " ".join(f"{name}:{coupling:.3f}:{peak * 1e3:.1f}"
