@@ -7,6 +7,7 @@ GLITCH_OUT    ?= build/checks/glitch
 GLITCH_LEVELS ?= slice top flat
 GLITCH_JOBS   ?= 3
 GLITCH_PROCS  ?= 6
+GLITCH_SIMS   ?= 8
 GLITCH_MISSES ?= tests/glitch_misses.tsv
 GLITCH_SLICE_VIEWS ?= build/ormara_slice/final
 
@@ -22,7 +23,7 @@ noise-margins:
 	$(REQUIRE) noise-margins --tool ngspice
 	@mkdir -p $(GLITCH_OUT)
 	$(PYTHON) scripts/noise_margins.py $(SIGNOFF_SLICE)/layout/final.v $(SIGNOFF_TOP)/layout/final.v \
-	  --cell $(GLITCH_PORT_DRIVER) --out $(GLITCH_OUT)/margins.csv --work $(GLITCH_OUT)/margins --jobs 4
+	  --cell $(GLITCH_PORT_DRIVER) --out $(GLITCH_OUT)/margins.csv --work $(GLITCH_OUT)/margins --jobs $(GLITCH_SIMS)
 
 # Fastest slews of every driver and the nets that each mode holds
 # constant, from the timer at each level, corner and mode
