@@ -54,7 +54,7 @@ def macro_sizes(paths):
     for path in paths:
         with open(path) as stream:
             text = stream.read()
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
 
