@@ -6,12 +6,13 @@ Ormara-MC own checks
 ========
 
 The sign-off command judges each level alone.
-Seven short scripts of the project measure what it leaves out: the scan
+Eight short scripts of the project measure what it leaves out: the scan
 shift through every chain, the SLVT share over all levels, the core
 clock window and the setup and hold slack across the hierarchy, the
 static drop of the slice and the top added together, the static drop of
-the flat block with every slice in context, and the delay that crosstalk
-can add at each level and flat.
+the flat block with every slice in context, the delay that crosstalk
+can add at each level and flat, and the glitch that it can put on a
+held net.
 Each script prints one line with its figure and PASS or FAIL, and exits
 with 0 only on PASS.
 A missing file, an unread line or section, a crash or a time-out is a
@@ -38,6 +39,9 @@ The scripts are listed in the table below.
                                                                             its sign-off
    Crosstalk       scripts/xtalk_*.py, .tcl, .sh     setup, hold (ps),      No negative slack, or a miss
                                                      window bound           listed with its worst figure
+   Glitch          scripts/noise_margins.py,         peak against the       No clock, reset, SRAM control
+                   xtalk_slews.tcl, xtalk_glitch.py  receiver's margin      or clock-gate enable net over
+                                                                            its margin unless listed
    ==============  ================================  =====================  ==============================
 
 The simulator call of the scan shift is kept with the other tool rules
@@ -469,7 +473,165 @@ The check does not cover the following.
 * Aggressors held constant in a mode, such as scan_en in func, which
   are charged as switching.
 
-10. Faults the checks were seen to fail on
+10. Glitch
+==========
+
+``make glitch`` gives the peak noise that each net's couplings can put on
+it while it is held, against the noise margins of the cells that it
+drives, at each level alone and flat, at the slow and fast corners, in
+func and scan_shift.
+It runs in ``make own-checks``, on the same extraction as the crosstalk
+check (section 9), with couplings of 0.1 fF and more kept.
+
+10.1 Noise margins and holding resistance
+-----------------------------------------
+
+``scripts/noise_margins.py`` measures every kit cell of the two final
+netlists, and the constraints' input driving cell, in the circuit
+simulator ngspice with the kit's transistor netlists (the schematic
+netlists, without layout parasitics) and device models.
+The slow corner is the SS models at 0.63 V and 100 C and the fast
+corner the FF models at 0.77 V and 0 C; the script stops if the kit's
+Liberty files give other conditions.
+The Liberty files hold no noise data.
+
+For an input pin, each stage inside the cell that the pin gates (the
+transistors joined to its transistors through their channels) is swept
+from 0 V to VDD, with the cell's other inputs in every state that lets
+the pin set an output (from the cell's Liberty function; every state for
+registers and clock gates) and each internal node that gates the stage
+held at either rail.
+A held state counts on a side only if the cell itself would hold it
+there: the sources on the internal nodes must carry under 0.1 uA at that
+end of the sweep.
+VIL and VIH are the input voltages where the stage's gain is 1.
+The pin's low margin (for a rising glitch on a low net) is its smallest
+VIL, and its high margin (for a falling glitch on a high net) its
+smallest VDD - VIH, over its stages and states.
+A first stage has less gain than the whole cell, so these margins are
+smaller than the cell's own transfer curve would give.
+
+For an output pin, the stage on the output is set in every state of its
+gate nodes and the output forced from one rail to the other.
+A state holds the output low if it sinks current at the far rail and,
+at 0 V, passes under 1% of that (the off devices' leakage), and high the
+other way round.
+The holding resistance is the largest ratio of the disturbance to the
+current it draws beyond the leakage, between the rail and the largest
+margin of any pin at the corner, over every holding state, so that the
+weakest state counts.
+
+The curves are transients from all nodes at 0 V: the supply and the held
+nodes rise in the first nanosecond, and the swept source ramps over
+10 ns (100 ns for outputs), which is static for these cells.
+DC analysis gave false operating points with the kit's models (a
+buffer's input stage at 8e41 V, a NAND stack at 3e-71 V) and was
+dropped.
+A capacitance of 0.1 fF on every node keeps the time step from
+collapsing on floating stack nodes; a deck that still stops is run with
+1 fF, then with gear integration as well.
+The sweep charges 1 fF with under 80 nA.
+A run that stops at every setting, a node outside the rails, an input
+that swings no stage from a side and an output never held at a level
+fail the table.
+Decks are cached by content, so a second run takes seconds.
+
+The SRAMs have no transistor netlist: their inputs take the smallest
+margin of any cell input at the corner, and their outputs the largest
+holding resistance of any cell output.
+The kit's model cards carry four parameters (version, coremod, capmod
+and nseg) that the simulator's model library does not read; it warns and
+ignores them.
+
+10.2 Peak at each receiver
+--------------------------
+
+``scripts/xtalk_glitch.py`` builds each victim's network from the
+extraction: its wire resistors, its grounded capacitors, its couplings
+(their far ends driven by the aggressors), and its driver as a
+resistance to the held rail.
+The receivers' pin capacitance is left out, which can only raise the
+peak.
+An aggressor that switches over a full ramp of tr (its fastest slew at
+the corner, the timer's early slew at its driver from 10% to 90%,
+divided by 0.8) injects Cc * VDD / tr at each of its couplings during
+the ramp.
+The network's response is solved exactly from its modes, and read at
+each receiver at 16 times during the ramp and 48 after it.
+Each aggressor's peak is taken alone, and a receiver's peak is the sum
+of these peaks, which bounds every alignment of the aggressors in time;
+no switching window is used.
+All aggressors switch the same way: rising on a victim held low and
+falling on one held high.
+
+* The driver is held by its holding resistance for that level (section
+  10.1).
+  An input port is held by the constraints' driving cell, BUFx4 in LVT.
+  At the top, a net driven from inside a slice is held by the slice's
+  driver plus the slice wire's largest resistance.
+* A victim's receivers each have their own margin.
+  A net into a slice, at the top alone, takes the smallest margin of the
+  cells that it reaches inside; a slice's output, at the slice alone,
+  those of the top's cells that it drives in any instance; a chip output
+  the smallest margin at the corner.
+* Aggressors that the mode holds constant (case analysis, such as
+  scan_en in func, and tie cells) are left out.
+  A victim that the mode holds at a level is judged only for a glitch
+  away from it.
+* A net whose coarse bound stays under half its smallest margin is given
+  by that bound and not solved: the driver's resistance plus the
+  wire's largest resistance from the driving pin, times the sum of all
+  coupling currents.
+  An RC network's impulse responses are positive and none of its
+  transfer resistances exceeds that resistance, so the bound holds.
+
+The flat block joins each top net with the slice nets behind its slice
+pins into one network, so that the driver is on one side and receivers
+and couplings on both.
+
+10.3 Classes and verdict
+------------------------
+
+Nets are classed as in section 9.4.
+The reset class holds the nets of the reset tree, the reset ports and
+their buffers, the asynchronous set and reset pins, the synchronizers'
+data inputs and what reaches the reset synchronizers' test bypass.
+The clock, reset, SRAM control (the SRAMs' chip and write enables) and
+clock-gate enable classes fail on any peak over the margin at any time,
+unless the net is listed in ``tests/glitch_misses.tsv`` with its reason;
+a listed net that no scene finds over its margin fails the check too.
+The data classes (scan, ports, ring and configuration, spine and
+internal) are reported by the ratio of peak to margin, since a glitch
+there matters only where it reaches a register in its setup and hold
+window, which the crosstalk check's timing covers.
+``glitch_report.txt`` gives each scene's classes with the number of nets and
+of nets over the margin, and the worst victims with ratio, peak, margin,
+coupling share and the three largest aggressors with their peaks;
+``glitch_LEVEL_SCENE.csv`` gives every victim with its driver, holding
+and wire resistance, capacitance, receiver and basis (network or
+bound).
+A missing table, a line that cannot be read, a receiver without a
+margin, a driver without a holding resistance, an aggressor without a
+slew and a network with no path to its driver are failures.
+
+10.4 Limits
+-----------
+
+The check does not cover the following.
+
+* Couplings between the top's wires and a slice's, and couplings under
+  0.1 fF, as in section 9.5.
+* Noise on the supply rails, and charge that the receivers' own
+  switching injects.
+* The glitch's width: a peak is compared with a DC margin, which a
+  short glitch must exceed by more to pass a stage, and the clock-gate
+  enables and SRAM enables are judged at any time, although the cells
+  sample them only at the clock's edge.
+* The cells' internal wiring resistance, which the schematic netlists
+  leave out of the holding resistance, and the nonlinear driver, which
+  the holding resistance replaces by its largest secant.
+
+11. Faults the checks were seen to fail on
 ==========================================
 
 Each check was run on the faulty inputs in the table below and failed.
@@ -527,4 +689,13 @@ Each check was run on the faulty inputs in the table below and failed.
                    bytes                                                   where 12 are read
    Crosstalk       The top's parasitics with one coupling's far node       Stops: the node belongs to
                    renamed to an unknown net                               no net
+   Glitch          Release 1.3's layouts before the misses were listed     Fails: 70 victims over their
+                                                                           margin in 814 scene rows
+   Glitch          The margin table without SDFHx1 in RVT at the fast      Stops: a receiver without a
+                   corner, top alone                                       margin
+   Glitch          The top's fast func slew table cut after 300,020 bytes  Stops: line 9406 unread
+   Glitch          The top's misses and a made-up entry for                Fails: the listed victim is
+                   clk_trunk_6_out                                         within its margin
+   Noise margins   The top's netlist with BUFx2 in RVT renamed to a cell   Stops: not in the kit netlist
+                   that the kit does not hold
    ==============  ======================================================  ===============================

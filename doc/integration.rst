@@ -275,7 +275,34 @@ The 164 host port wires are routed at double spacing through the north
 row's centre channel.
 Couplings between the block and the chip's wires above it, and between
 the top's wires and the slices' inside the block, were not analysed.
-The peak noise of couplings on quiet nets (glitch) is not analysed.
+
+The glitch check gives the peak that couplings can put on a held net
+against the noise margins of the cells that it drives (own checks,
+section 10), with margins and holding resistances from the kit's
+transistor netlists in the circuit simulator, each victim's extracted
+network solved exactly, and every aggressor switching at its fastest
+slew, peaks added.
+Its results are given in the table below (run 028; ratio of peak to
+margin, worst over both corners and modes).
+
+.. table:: Glitch against the noise margin
+
+   ==================  ============  ============  ============  =========================================
+   Class               Slice alone   Top alone     Flat block    Over the margin
+   ==================  ============  ============  ============  =========================================
+   Clock               0.91          0.61          0.91          None
+   Reset               0.15          1.09          1.10          test_mode into the core reset bypass
+   SRAM control        2.10          no net        2.10          Chip enables of two data SRAMs
+   Clock-gate enable   1.50          1.12          1.50          31 slice enables (26 of the fill
+                                                                 buffer's gates); one scan_en branch
+   ==================  ============  ============  ============  =========================================
+
+The 70 victims over their margin are listed in tests/glitch_misses.tsv
+with their figures.
+An integrator's wires over the block add couplings that the check does
+not hold; the block's inputs are assumed held by the BUFx4 driving
+cell of the constraints, and its outputs are judged against the
+smallest margin of any cell.
 
 10. Open items
 ==============
@@ -283,7 +310,9 @@ The peak noise of couplings on quiet nets (glitch) is not analysed.
 The items below are open at release 1.3 (run 027).
 
 - The crosstalk misses of section 9, listed in tests/xtalk_misses.tsv,
-  and no glitch analysis.
+  and the glitch misses, listed in tests/glitch_misses.tsv: 31
+  clock-gate enables and two SRAM chip enables in each slice, and two
+  test nets of the top, over their noise margin (run 028).
 - Global routing leaves 87 GCell edges of the slice and 22 of the top
   over their adjusted capacity, all with free tracks, and detailed
   routing ends with no violation at either level. The top's lie west

@@ -558,6 +558,34 @@ Their hold misses at each level alone are listed, and the flat block,
 where both ends of each path share the trunk, is the design's check of
 the interface.
 
+The same extraction gives each held net's peak noise against the noise
+margins of the cells that it drives (Ormara-MC own checks, section 10).
+The margins come from the kit's transistor netlists in the circuit
+simulator: at the slow corner an input's first stage turns at 176 to
+309 mV on a low net and 184 to 337 mV below the supply on a high one,
+and outputs hold with 158 ohm to 23.7 kohm (fast corner: 203 to 367 mV,
+225 to 428 mV, 86 ohm to 9.8 kohm).
+Each victim's network is solved with every aggressor at its fastest
+slew and their peaks added (run 028).
+No clock net of either tree reaches its margin: the worst is 0.91 of
+it in the slice (a gated tree's first level, 257 mV against 281 mV at the fast
+corner) and 0.61 at the top, where the trunk's rule and the tree's
+strong drivers keep the peaks low.
+The misses are enables held by small drivers through long wires whose
+capacitance is one half to four fifths couplings.
+In the slice, 31 clock-gate enables, 26 of them the fill buffer's line
+and value gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding and
+1.2 to 3.2 kohm of wire at the fast corner; worst 424 mV against 283 mV,
+1.50), and the chip enables of two data SRAMs, driven by AND4x1 cells
+(2.10 and 1.29).
+At the top, the test_mode branch into the core reset synchronizer's
+bypass (1.09), and a scan_en branch to the clock gates' test enables in
+scan_shift (1.12).
+The cure at their cause is a stronger driver or a buffer beside the
+receiver, with double spacing where the wire runs beside a bus.
+It changes the slice's layout and so is left to the next release; the
+victims are listed with their figures in tests/glitch_misses.tsv.
+
 7. Power
 ========
 
