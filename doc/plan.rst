@@ -581,8 +581,13 @@ and value gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding and
 At the top, the test_mode branch into the core reset synchronizer's
 bypass (1.09), and a scan_en branch to the clock gates' test enables in
 scan_shift (1.12).
-The cure at their cause is a stronger driver or a buffer beside the
-receiver, with double spacing where the wire runs beside a bus.
+The wire's own resistance holds as much of each peak as the driver's,
+and at these time constants the peak follows the coupling share, so a
+stronger driver at the far end helps little and spacing alone lowers
+only the couplings.
+The cure at their cause is a short wire into the receiver: the enable's
+last gate, or a repeater of x4 drive or more, placed beside the clock
+gate or SRAM.
 It changes the slice's layout and so is left to the next release; the
 victims are listed with their figures in tests/glitch_misses.tsv.
 

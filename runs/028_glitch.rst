@@ -165,9 +165,15 @@ of it (x 88 to 96 um, y 78 to 88 um), so each enable crosses the upper
 part of the slice.
 The two SRAM chip enables are driven from the slice's lower left corner
 to the SRAMs of ways 2 and 3, 70 and 100 um east.
-Every one is a driver too small for its wire's length and coupling.
-The cure at the cause is a stronger driver or a buffer placed beside the
-receiver, and double spacing where the enable runs beside a bus.
+Every one is a small driver far from its receiver: the wire's own
+resistance (1.2 to 3.3 kohm) holds as much of the peak as the driver,
+and the time constants (28 to 76 ps, against ramps of 10 to 33 ps for
+the middle half of the slice's drivers at the fast corner) put the peak
+near the coupling share of the supply.
+The cure at the cause is a short wire into the receiver: the enable's
+last gate, or a repeater of x4 drive or more, placed beside the clock
+gate or SRAM; a stronger driver at the far end or spacing alone would
+leave most of the peak.
 In the slice this changes the layout, and so the slice's views, the
 top's sign-off and every release run; it is left to the next release.
 
