@@ -140,6 +140,10 @@ coupling share.
   cells that hold with 501 ohm to 2.5 kohm at the fast corner through
   1.2 to 3.2 kohm of wire, and couplings are 59% to 74% of their
   capacitance.
+  Of the 31, 18 enables have the clock gate as their only load and 5
+  one further load; 8 are branches of the slice's scan_en tree (BUFx3
+  and BUFx5 with 5 to 18 loads) whose worst receiver is a clock gate's
+  test enable, held low in func.
 * Slice, SRAM control (2): the chip enables of data SRAMs of ways 2 and
   3, each driven by an AND4x1 (2.5 and 3.3 kohm) through 2.7 and
   3.3 kohm of wire.
