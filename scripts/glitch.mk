@@ -33,9 +33,11 @@ glitch-slews: $(SRAM_VIEWS)
 	@for level in $(GLITCH_LEVELS); do for corner in slow fast; do for mode in func scan_shift; do \
 	  echo $$level $$corner $$mode; done; done; done | \
 	  $(GLITCH_ENV) xargs -P $(GLITCH_JOBS) -L 1 sh -c 'spef=$$(test $$1 = slow && echo SS || echo FF); \
-	    GLITCH_LEVEL=$$0 FLAT_CORNER=$$1 FLAT_MODE=$$2 GLITCH_SLEWS=$(abspath $(GLITCH_OUT))/slews/$$0_$$1_$$2.tsv \
-	    FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef FLAT_SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$$spef.spef \
-	    GLITCH_SLICE_LIB=$(abspath $(GLITCH_SLICE_VIEWS))/ormara_slice_$$1.lib \
+	    top=$(SIGNOFF_TOP)/parasitics/$$spef.spef; slice=$(SIGNOFF_SLICE)/parasitics/$$spef.spef; \
+	    XTALK_LEVEL=$$0 XTALK_CORNER=$$1 XTALK_MODE=$$2 XTALK_WORK=$(abspath $(GLITCH_OUT))/slews \
+	    GLITCH_SLEWS=$(abspath $(GLITCH_OUT))/slews/$$0_$$1_$$2.tsv \
+	    XTALK_TOP_SPEF=$$top XTALK_SLICE_SPEF=$$slice FLAT_TOP_SPEF=$$top FLAT_SLICE_SPEF=$$slice \
+	    XTALK_SLICE_LIB=$(abspath $(GLITCH_SLICE_VIEWS))/ormara_slice_$$1.lib \
 	    $(LAYOUT_EXE) -threads 2 -no_init -exit scripts/xtalk_slews.tcl \
 	    > $(abspath $(GLITCH_OUT))/slews/$$0_$$1_$$2.log 2>&1; status=$$?; \
 	    grep "^xtalk slews:" $(abspath $(GLITCH_OUT))/slews/$$0_$$1_$$2.log; \
