@@ -26,10 +26,15 @@ def main():
     parser.add_argument("tables", help="folder with the check's glitch_LEVEL_SCENE.csv tables")
     parser.add_argument("--run", required=True, help="run that made the tables, named in the header")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--levels", default=",".join(LEVELS), help="levels whose tables are read")
     arguments = parser.parse_args()
+    levels = arguments.levels.split(",")
+    if not set(levels) <= set(LEVELS):
+        print(f"glitch list: unknown level in {arguments.levels}")
+        return 1
 
     worst = {}
-    for level in LEVELS:
+    for level in levels:
         for scene in SCENES:
             path = os.path.join(arguments.tables, f"glitch_{level}_{scene}.csv")
             if not os.path.isfile(path):
