@@ -590,6 +590,11 @@ last gate, or a repeater of x4 drive or more, placed beside the clock
 gate or SRAM.
 It changes the slice's layout and so is left to the next release; the
 victims are listed with their figures in tests/glitch_misses.tsv.
+A trial that moves every far enable gate onto its clock gate or beside
+its SRAM pin after the tree (run 029, flow/enable_pull.tcl) left 6 of
+the slice's 33 misses, at +58.3 ps of setup against +115.6 ps: three
+scan_en branches, which it does not move, and three gates that hold
+with 2.5 to 3.3 kohm.
 
 7. Power
 ========

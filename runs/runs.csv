@@ -35,3 +35,4 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 027,ormara_mc,sign-off,23980,66.0,0.0,12.5,22,0,4514.2,release 1.3: host wires at double spacing; port buffers kept through hold repair; soft blockage east of the host channel; setup under the crosstalk bound by sizing; crosstalk window bound +4.0 / -21.9 ps; power 178.19 mW; SIGNOFF PASS,027_release_1_3.rst
 028,ormara_slice,glitch check,28053,115.6,0.0,12.9,87,0,4733.6,glitch check on release 1.3's layouts: clock nets 0.91 of their noise margin at worst; 31 clock-gate enables (1.50) and 2 SRAM chip enables (2.10) over it and listed; layout unchanged,028_glitch.rst
 028,ormara_mc,glitch check,23980,66.0,0.0,12.5,22,0,4514.2,glitch check on release 1.3's layouts: clock nets 0.61 of their noise margin at worst; test_mode into the reset bypass (1.09) and a scan_en branch (1.12) over it and listed; flat block as the slice and top; layout unchanged,028_glitch.rst
+029,ormara_slice,trial route,27455,58.3,0.0,13.6,117,n/a,n/a,trial not released: enable gates pulled beside their clock gates and SRAMs after the tree (ENABLE_PULL_DISTANCE = 10; 60 gates); glitch misses 33 -> 6 (clock-gate enables 31 -> 4); sign-off slack steps only,029_trial_enable_pull.rst
