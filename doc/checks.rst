@@ -600,6 +600,9 @@ The clock, reset, SRAM control (the SRAMs' chip and write enables) and
 clock-gate enable classes fail on any peak over the margin at any time,
 unless the net is listed in ``tests/glitch_misses.tsv`` with its reason;
 a listed net that no scene finds over its margin fails the check too.
+An SRAM control or clock-gate enable net is judged at the loads through
+which it reaches those pins, directly or through buffers; its other
+loads are data.
 The data classes (scan, ports, ring and configuration, spine and
 internal) are reported by the ratio of peak to margin, since a glitch
 there matters only where it reaches a register in its setup and hold
