@@ -573,8 +573,8 @@ corner) and 0.61 at the top, where the trunk's rule and the tree's
 strong drivers keep the peaks low.
 The misses are enables held by small drivers through long wires whose
 capacitance is one half to four fifths couplings.
-In the slice, 31 clock-gate enables, 26 of them the fill buffer's line
-and value gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding and
+In the slice, 31 clock-gate enables, 26 of them the fill buffer's line,
+value and info gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding and
 1.2 to 3.2 kohm of wire at the fast corner; worst 424 mV against 283 mV,
 1.50), and the chip enables of two data SRAMs, driven by AND4x1 cells
 (2.10 and 1.29).

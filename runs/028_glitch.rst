@@ -133,8 +133,8 @@ They are listed in tests/glitch_misses.tsv, each with its worst scene,
 peak, margin, receiver, driver, holding and wire resistance and
 coupling share.
 
-* Slice, clock-gate enables (31): 26 enables of the fill buffer's line
-  and value gates (u_buffer.g_entry[k]), three of the lock table's
+* Slice, clock-gate enables (31): 26 enables of the fill buffer's line,
+  value and info gates (u_buffer.g_entry[k]), three of the lock table's
   record gates, the data and compare gates.
   Their drivers are OR2x2, OR2x4, BUFx3, BUFx5, INVx2, OA21x2 and AND3
   cells that hold with 501 ohm to 2.5 kohm at the fast corner through
