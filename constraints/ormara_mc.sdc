@@ -194,3 +194,24 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Slice inputs
+# ----------------------------------------------------------------------------
+
+# The slices' timing views time their own input paths without crosstalk,
+# which under the bound took up to 140 ps more in the flat block (the
+# request broadcast's pin buffers and repeaters), while the capture clock
+# came early. Read alone, the top therefore keeps 150 ps of setup at every
+# slice input, as a shorter period for those paths. The mode files leave
+# this out.
+if {![info exists test_value]} {
+  set slice_input_margin 150
+  set slice_inputs {}
+  foreach pin [get_pins -quiet u_slice*/* -filter "direction == input"] {
+    if {![regexp {/(core_clk|rst_n|test_mode|scan_en|scan_in.*)$} [get_full_name $pin]]} {
+      lappend slice_inputs $pin
+    }
+  }
+  set_max_delay [expr {$core_period - $slice_input_margin}] -from [get_clocks core_clk] -to $slice_inputs
+}
