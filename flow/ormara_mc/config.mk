@@ -128,15 +128,20 @@ export ROUTE_HOLD_MARGIN     = 8
 # cells, and at 60 ps hold repair could leave them only 0.1 ps.
 export ROUTE_SETUP_MARGIN    = 40
 
-# The host port wires are routed at double spacing, and setup is repaired
-# again under the crosstalk bound by sizing drivers only, since buffers
-# would take the top past its 24,000 instances. Hold is not repaired
-# under the bound, as the slice's is: without switching windows it asked
-# for 1,362 hold cells here (plan section 6.7).
+# The host port wires and the request broadcast are routed at double
+# spacing. Setup is repaired again under the crosstalk bound by sizing
+# drivers only, and hold under the bound on the top's own paths, which
+# the scan steps between leaves need (plan section 6.7).
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/ormara_mc/route_channel.tcl
 export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
 export ROUTE_XTALK_SIZING_ONLY  = 1
+export ROUTE_XTALK_HOLD_MARGIN  = 0
+
+# Long branches of the test pins' trees into the reset tree, clock gates
+# and slices get a repeater halfway (route_test_branches.tcl)
+export TEST_BRANCH_LENGTH = 50
+export TEST_BRANCH_BUFFER = BUFx4_ASAP7_75t_R
 
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis; they take the extraction rules' figures

@@ -39,3 +39,46 @@ foreach name $channel_nets {
   assign_ndr -ndr host_channel -net $name
 }
 puts "channel: double spacing on [llength $channel_nets] nets of the 164 host ports"
+
+# ----------------------------------------------------------------------------
+# Request broadcast
+# ----------------------------------------------------------------------------
+
+# The request register drives all eight slices through one repeater tree
+# per bit, whose wires run side by side along the spine and switch in the
+# same cycle. They get the same rule, from each slice pin back through
+# buffers and inverters to the register.
+set broadcast_pins [get_pins {u_slice*/req_valid u_slice*/req_data[*]}]
+if {[llength $broadcast_pins] != 8 * 97} {
+  error "channel: [llength $broadcast_pins] request pins on the slices, [expr {8 * 97}] expected"
+}
+set broadcast_nets {}
+foreach pin $broadcast_pins {
+  set net [get_nets -of_objects $pin]
+  while {$net != ""} {
+    set name [get_name $net]
+    if {[lsearch -exact $broadcast_nets $name] >= 0} {
+      break
+    }
+    lappend broadcast_nets $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver == ""} {
+      break
+    }
+    set cell [get_property $driver instance]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+foreach name $broadcast_nets {
+  assign_ndr -ndr host_channel -net $name
+}
+puts "channel: double spacing on [llength $broadcast_nets] request broadcast nets"
+
+# Repeaters on long test-pin branches
+if {[info exists ::env(TEST_BRANCH_LENGTH)]} {
+  source [file join [file dirname [info script]] route_test_branches.tcl]
+}
