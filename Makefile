@@ -170,7 +170,24 @@ ir-sum:
 	  --top-report $(SIGNOFF_TOP)/report.json --top-ir $(SIGNOFF_TOP)/ir \
 	  --instances 'u_slice*' --copies 8 --power VDD --ground VSS --supply 0.7
 
-own-checks: scan-shift vt-share clock-window flat-timing xtalk-timing glitch ir-sum ir-context
+# Every check runs, a failed one too, and the last line counts the
+# verdicts. A check that exits 0 and prints OPEN has only listed misses
+# left, and counts as open rather than passed, as in the sign-off's verdict.
+OWN_CHECKS ?= scan-shift vt-share clock-window flat-timing xtalk-timing glitch ir-sum ir-context
+OWN_LOGS    = build/checks/own
+
+own-checks:
+	@mkdir -p $(OWN_LOGS); passed=0; open=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  rm -f $(OWN_LOGS)/$$check.status; \
+	  { $(MAKE) --no-print-directory $$check; echo $$? > $(OWN_LOGS)/$$check.status; } 2>&1 | tee $(OWN_LOGS)/$$check.log; \
+	  if [ "$$(cat $(OWN_LOGS)/$$check.status 2>/dev/null)" != 0 ]; then result=FAIL; failed=$$((failed + 1)); \
+	  elif grep -Eq '^[a-z ]+: OPEN' $(OWN_LOGS)/$$check.log; then result=OPEN; open=$$((open + 1)); \
+	  else result=PASS; passed=$$((passed + 1)); fi; \
+	  echo "own-checks: $$check $$result"; \
+	done; \
+	echo "own checks: $$passed passed, $$open open, $$failed failed" | tee $(OWN_LOGS)/summary.txt; \
+	test $$failed -eq 0
 
 # Further draws of the drc check on the final layouts, each in a folder of
 # its own, and the share of each die's windows that the whole run and the

@@ -25,5 +25,11 @@ xtalk-timing: $(SRAM_VIEWS)
 	    $(CURDIR)/$(XTALK_OUT)/$$0_$$1_$$2 $(PYTHON) $(LAYOUT_EXE) -threads 2 \
 	    > $(CURDIR)/$(XTALK_OUT)/$$0_$$1_$$2.log 2>&1'; \
 	  status=$$?; cat $(addprefix $(XTALK_OUT)/,$(foreach level,$(XTALK_LEVELS),$(foreach corner,slow fast,$(foreach mode,func scan_shift,$(level)_$(corner)_$(mode).log)))); \
-	  test $$status -eq 0 && $(PYTHON) scripts/xtalk_report.py $(XTALK_OUT) --levels $(XTALK_LEVELS) \
-	    $(if $(XTALK_MISSES),--misses $(XTALK_MISSES))
+	  test $$status -eq 0 && $(MAKE) --no-print-directory xtalk-report
+
+# Verdict on the scenes already in XTALK_OUT, so that a changed list can be
+# judged without timing the scenes again
+.PHONY: xtalk-report
+xtalk-report:
+	$(PYTHON) scripts/xtalk_report.py $(XTALK_OUT) --levels $(XTALK_LEVELS) \
+	  $(if $(XTALK_MISSES),--misses $(XTALK_MISSES))

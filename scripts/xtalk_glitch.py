@@ -946,6 +946,9 @@ def main():
 
     elapsed = time.time() - started
     stale = sorted(entry for entry in misses if entry[0] in levels and entry not in matched)
+    unjudged = [entry for entry in misses if entry[0] not in levels]
+    if unjudged:
+        print(f"glitch: note: {len(unjudged)} listed victims of levels not run are not judged")
     for level, net in stale:
         print(f"glitch: listed victim {net} at {level} is within its margin in every scene")
     if failed or stale:
@@ -953,7 +956,11 @@ def main():
               f"victims within it ({elapsed:.0f} s)")
         print("glitch: FAIL")
         return 1
-    print(f"glitch: no unlisted victim of the hard classes over its margin, {len(matched)} listed ({elapsed:.0f} s)")
+    if matched:
+        print(f"glitch: no unlisted victim of the hard classes over its margin ({elapsed:.0f} s)")
+        print(f"glitch: OPEN, {len(matched)} listed victims over their margin remain ({arguments.misses})")
+        return 0
+    print(f"glitch: no victim of the hard classes over its margin ({elapsed:.0f} s)")
     print("glitch: PASS")
     return 0
 

@@ -172,6 +172,32 @@ def class_table(folder, level):
 
 
 # ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+def scenes_of(levels):
+    return {(("%s_%s_%s" % (level, corner, mode)), side)
+            for level in levels for corner in CORNERS for mode in MODES for side in ("setup", "hold")}
+
+
+def read_misses(path):
+    """Accepted worst slack by scene and side. A row that names no scene of
+    the three levels is an error rather than a row that never matches."""
+    listed = {}
+    known = scenes_of(("slice", "top", "flat"))
+    with open(path) as stream:
+        for line, row in enumerate(csv.DictReader(stream, delimiter="\t"), 2):
+            key = (row.get("scene"), row.get("side"))
+            worst = number(row.get("worst_ps") or "")
+            if key not in known or worst is None or worst >= 0 or not (row.get("reason") or "").strip():
+                raise ReportError("%s:%d: scene, side, a negative worst_ps and a reason expected" % (path, line))
+            if key in listed:
+                raise ReportError("%s:%d: %s %s is listed twice" % (path, line, key[0], key[1]))
+            listed[key] = worst
+    return listed
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -191,11 +217,11 @@ def main():
     lines = []
     failures = []
     listed = {}
-    if args.misses:
-        for row in csv.DictReader(open(args.misses), delimiter="\t"):
-            listed[(row["scene"], row["side"])] = float(row["worst_ps"])
+    remaining = []
 
     try:
+        if args.misses:
+            listed = read_misses(args.misses)
         lines.append("Worst slack by scene and view (ps); bound and window with port corrections")
         lines.append("%-24s %17s %17s %17s %17s" % ("scene", "nominal", "converted", "bound", "window"))
         for level in args.levels:
@@ -210,14 +236,18 @@ def main():
                         "%8s %8s" % (fmt(views[view][0]), fmt(views[view][1])) for view in VIEWS)))
                     for side, index in (("setup", 0), ("hold", 1)):
                         value = views["window"][index]
-                        if value >= 0:
-                            continue
                         accepted = listed.get((scene, side))
+                        if value >= 0:
+                            if accepted is not None:
+                                failures.append("%s %s is listed at %.1f ps but meets the window bound (%.1f ps)" % (
+                                    scene, side, accepted, value))
+                            continue
                         if accepted is None or value < accepted - 0.05:
                             failures.append("%s %s %.1f ps under the window bound%s" % (
                                 scene, side, value,
                                 "" if accepted is None else ", worse than the listed %.1f ps" % accepted))
                         else:
+                            remaining.append((scene, side))
                             lines.append("  listed miss: %s %s %.1f ps (listed %.1f ps)" % (scene, side, value, accepted))
 
         for level in args.levels:
@@ -248,18 +278,23 @@ def main():
                         lines.append("    %-44s share %3.0f%%  %8s -> %8s  %s" % (
                             entry["net"][:44], 100 * entry["share"], fmt(entry["nominal"][index]),
                             fmt(entry["window"][index]), entry["aggressors"][:110]))
-    except (ReportError, OSError, KeyError, ValueError) as error:
+    except (ReportError, OSError, KeyError, ValueError, csv.Error) as error:
         print("xtalk report: %s" % error)
         print("xtalk report: FAIL")
         return 1
 
     print("\n".join(lines))
     (base / "report.txt").write_text("\n".join(lines) + "\n")
+    for scene, side in sorted(set(listed) - scenes_of(args.levels)):
+        print("xtalk report: note: listed miss %s %s not judged, its level was not run" % (scene, side))
     for failure in failures:
         print("xtalk report: %s" % failure)
     if failures:
         print("xtalk report: FAIL in %d scene sides" % len(failures))
         return 1
+    if remaining:
+        print("xtalk report: OPEN, %d listed misses remain (%s)" % (len(remaining), args.misses))
+        return 0
     print("xtalk report: PASS")
     return 0
 
