@@ -317,3 +317,154 @@ The findings are given in the table below.
      - make deps on the system's Python and on a new virtual
        environment; the preflight seen to fail on a Python without
        matplotlib and on a missing simulator
+
+4. Reading of release 1.2
+=========================
+
+Release 1.2 (run 026) was read again before release 1.3.
+Its findings are given in the table below, and each was fixed in
+release 1.3 (run 027).
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The router's crosstalk cures were turned off at the top (in
+       release 1.1 they had buffered 8,424 nets into or over the
+       slices), and the sign-off judges no crosstalk, so nothing
+       bounded it. Read later under the window bound, release 1.2
+       missed setup by 112.5 ps in the slice, 8.1 ps at the top and
+       120.9 ps flat, and hold by 20.2, 23.9 and 30.0 ps.
+     - serious
+     - The project's crosstalk check times each level and the flat
+       block on the sign-off's extraction, with couplings charged by
+       switching-window overlap. Both levels are repaired for setup
+       under the bound (the top by sizing only), port buffers keep
+       their size in hold repair, and the 164 host port wires run at
+       double spacing. The misses left are listed with their causes.
+     - make xtalk-timing (own checks, section 9), seen to fail on
+       release 1.2's top in 5 scene sides; run 027, section 2
+   * - Q2
+     - The top's global route left 34 GCell edges (router total 37)
+       one or two tracks over adjusted capacity at the spine's centre
+       (x 247 to 336 um, y 140 to 170 um), where the landing buffers,
+       the H-tree's centre with the clock tap and the eight response
+       buses meet.
+     - moderate
+     - A soft blockage of 40 by 30 um east of the host channel, and
+       the host port wires at double spacing. 22 edges stay one track
+       over, west of the channel and with free tracks, and are listed
+       among the open items.
+     - run 027, sections 3 (attempts at global routing) and 4 (22
+       edges); detailed route with no violation
+   * - Q3
+     - The plan gave the top 14,000 instances of its own, while
+       synthesis of the frozen RTL gives 16,408 cells. The RTL fixes
+       7,449 registers, among them 856 bits of merge-stage second
+       entries added after the estimate, and 1,429 inverters stand at
+       QN outputs.
+     - minor
+     - The plan's planned size of the top is its count by unit
+       (16,400 own). Trials of the synthesis settings saved at most
+       787 cells and were not kept.
+     - make synth-top-units; run 026, section 4
+
+5. Reading of release 1.3
+=========================
+
+Release 1.3 (run 027), with the glitch check on its layouts (run 028)
+and the enable-pull trial (run 029), was read again before release
+1.4.
+The findings are given in the table below.
+The fixes of T1, T2, T3 and T5 are made at the cause in release 1.4,
+and those of T4 and T6 are in place.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Hold under the crosstalk bound misses at the fast corner. The
+       top's scan steps between leaves (QN to SI) miss on 119
+       endpoints, worst -16.3 ps (-16.7 ps flat), and the port paths
+       at each level miss as well: slice -17.3 ps on 78 endpoints, top
+       -21.9 ps, flat -10.1 ps. The top left its scan steps unrepaired
+       to stay within 24,000 instances, which was a target of release
+       1.2's recovery and is not a limit of the specification.
+     - serious
+     - Hold is repaired under the window bound on the top's scan steps
+       and on the port paths at each level, and the top's instance
+       count may pass 24,000 where that repair needs it.
+     - make xtalk-timing, hold at the fast corner; release 1.4 record
+   * - T2
+     - Setup under the crosstalk bound misses flat by -107.7 ps on 287
+       paths of the request broadcast into the slices' input queues,
+       where the top takes about 900 ps of the cycle under the bound
+       against the slice's 36% input budget and the slice's pin
+       buffers are its smallest inverters. The slice alone misses by
+       -4.2 ps on one path, compare_q to a data SRAM's wd_in.
+     - serious
+     - Setup is repaired under the window bound at the cause: the
+       request broadcast's delay from the top's drivers through the
+       slice's pin buffers, and the compare_q path into wd_in.
+     - make xtalk-timing, setup at the slow corner, flat and slice;
+       release 1.4 record
+   * - T3
+     - 70 listed victims of the classes that always fail are over
+       their noise margin, 35 at the slice and the top and the same
+       again flat: in each slice 31 clock-gate enables (worst 1.50) and
+       the chip enables of two data SRAMs (2.10), and at the top the
+       test_mode branch into the reset bypass (1.09) and a scan_en
+       branch (1.12). The enable-pull trial (run 029) cured 27 of the
+       slice's 31 clock-gate enables, but slice setup fell by 57 ps
+       and global-route overflow rose from 87 to 117 edges, and
+       neither was traced.
+     - serious
+     - Each enable reaches its receiver over a short wire: its last
+       gate or a repeater is placed beside the clock gate or SRAM, weak
+       drivers (AND3x1, AND4x1) are sized up and the scan_en stubs to
+       the test enables are kept short. The setup loss and the
+       overflow rise are traced before the layout is kept.
+     - make glitch at each level and flat; release 1.4 record
+   * - T4
+     - The crosstalk and glitch checks printed PASS with misses still
+       listed in their lists, which signoff/pending did not carry, so
+       neither the sign-off nor the own checks showed them as open. A
+       crosstalk list row whose scene met the bound was not judged. The
+       project's own rows in signoff/pending had keys with colons,
+       which the sign-off reads as its own NAME:CHECK keys.
+     - moderate
+     - Both checks print OPEN with the number of listed misses left
+       (exit 0), and FAIL on an unlisted miss, a stale or unreadable
+       entry, or anything that cannot run. make own-checks ends with a
+       count of passed, open and failed checks. signoff/pending keys
+       the project's rows without a colon and carries one row for each
+       level and side of the crosstalk misses and for each level and
+       class of the glitch victims.
+     - The verdicts on release 1.3's results: crosstalk OPEN with 10
+       listed misses and glitch OPEN with 70 listed victims; FAIL with
+       an empty list and with a made-up entry (own checks, section 11)
+   * - T5
+     - DRC ran on 41.9% of the top's windows on release 1.3's layouts
+       (792 of 1,891, the whole run and three draws), against 58.1% on
+       release 1.2's with six draws.
+     - moderate
+     - Further draws of the drc check on release 1.4's top, at least
+       the six that release 1.2's top had.
+     - make drc-draws and make drc-coverage; release 1.4 record
+   * - T6
+     - This table had no rows for the readings of releases 1.2 and 1.3.
+     - minor
+     - Sections 4 and 5.
+     - This section and section 4
