@@ -443,11 +443,31 @@ in the flat block, with every coupling grounded at its factor.
 ----------------------
 
 The check passes when the window view meets setup and hold in every
-scene, or when each scene and side that misses is listed in
+scene.
+When each scene and side that misses is listed in
 ``tests/xtalk_misses.tsv`` with a worst slack that the scene does not
-fall below.
+fall below, the check is open.
+It then prints OPEN with the number of listed misses that remain and
+exits with 0, as the sign-off does on its own open items, and ``make
+own-checks`` counts it as open.
+The check fails on a miss that is not listed or is worse than its
+listed slack, and on a listed scene and side that meets the bound.
+A list row must name a scene of the three levels, a side, a negative
+slack and a reason, and a row that does not, or that repeats another,
+stops the check.
+Rows of a level that was not run are noted and not judged.
 A missing log, table or slack line, a file that cannot be read, a node
 that belongs to no net and a session that fails are failures.
+``make xtalk-report`` judges the scenes already in the output folder
+again, without timing them, for example after the list has changed.
+
+On release 1.3's results each of the ten listed scene sides misses by
+its listed slack, and the check ends with the line below.
+
+.. code-block:: text
+
+   xtalk report: OPEN, 10 listed misses remain (tests/xtalk_misses.tsv)
+
 ``report.txt`` gives the worst slack of each scene in all four views,
 and for each level the victims by class: clock, reset, SRAM control,
 clock-gate enable, scan, ports, ring and configuration, spine and
@@ -598,8 +618,13 @@ their buffers, the asynchronous set and reset pins, the synchronizers'
 data inputs and what reaches the reset synchronizers' test bypass.
 The clock, reset, SRAM control (the SRAMs' chip and write enables) and
 clock-gate enable classes fail on any peak over the margin at any time,
-unless the net is listed in ``tests/glitch_misses.tsv`` with its reason;
-a listed net that no scene finds over its margin fails the check too.
+unless the net is listed in ``tests/glitch_misses.tsv`` with its reason.
+A listed net that no scene of the levels run finds over its margin
+fails the check too.
+With no victim of these classes over its margin the check passes.
+When every such victim is listed, the check is open, prints OPEN with
+the number of listed victims that remain and exits with 0, and ``make
+own-checks`` counts it as open.
 An SRAM control or clock-gate enable net is judged at the loads through
 which it reaches those pins, directly or through buffers; its other
 loads are data.
@@ -616,6 +641,16 @@ bound).
 A missing table, a line that cannot be read, a receiver without a
 margin, a driver without a holding resistance, an aggressor without a
 slew and a network with no path to its driver are failures.
+The verdict is taken from the analysis itself and not from its tables,
+so a changed list is judged by running the analysis again (17 minutes
+for the three levels at two processes on release 1.3).
+On release 1.3's results it ends with the lines below, and its twelve
+tables are those of run 028.
+
+.. code-block:: text
+
+   glitch: no unlisted victim of the hard classes over its margin (1022 s)
+   glitch: OPEN, 70 listed victims over their margin remain (tests/glitch_misses.tsv)
 
 10.4 Limits
 -----------
@@ -692,6 +727,16 @@ Each check was run on the faulty inputs in the table below and failed.
                    bytes                                                   where 12 are read
    Crosstalk       The top's parasitics with one coupling's far node       Stops: the node belongs to
                    renamed to an unknown net                               no net
+   Crosstalk       Release 1.3's results with an empty list                Fails in 10 scene sides
+   Crosstalk       Release 1.3's list and a made-up row for                Fails: the listed side meets
+                   top_slow_func setup at -5.0 ps                          the bound at +4.0 ps
+   Crosstalk       Release 1.3's list with slice_fast_func hold at         Fails: -17.3 ps is worse than
+                   -10.0 ps                                                the listed -10.0 ps
+   Crosstalk       Release 1.3's list without its flat setup row           Fails in 1 scene side,
+                                                                           -107.7 ps
+   Crosstalk       Release 1.3's list with top_fast_func misspelt as       Stops: row 7 names no scene
+                   top_fast_fnc
+   Crosstalk       A list file that does not exist                         Stops: no such file
    Glitch          Release 1.3's layouts before the misses were listed     Fails: 70 victims over their
                                                                            margin in 814 scene rows
    Glitch          The margin table without SDFHx1 in RVT at the fast      Stops: a receiver without a
@@ -699,6 +744,12 @@ Each check was run on the faulty inputs in the table below and failed.
    Glitch          The top's fast func slew table cut after 300,020 bytes  Stops: line 9406 unread
    Glitch          The top's misses and a made-up entry for                Fails: the listed victim is
                    clk_trunk_6_out                                         within its margin
+   Glitch          Release 1.3's slice and top with an empty list          Fails: 35 victims over their
+                                                                           margin in 95 scene rows
+   Glitch          Release 1.3's slice and top, the list with a made-up    Fails: the listed victim is
+                   entry for clknet_0__07147_ (0.91 of its margin)         within its margin
+   Own-check       make own-checks on the crosstalk verdict with the       1 passed, 0 open, 1 failed,
+   count           made-up top_slow_func row, and on the SLVT share        exit 1
    Noise margins   The top's netlist with BUFx2 in RVT renamed to a cell   Stops: not in the kit netlist
                    that the kit does not hold
    ==============  ======================================================  ===============================
