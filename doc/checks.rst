@@ -457,7 +457,7 @@ slack and a reason, and a row that does not, or that repeats another,
 stops the check.
 Rows of a level that was not run are noted and not judged.
 A missing log, table or slack line, a file that cannot be read, a node
-that belongs to no net and a session that fails are failures.
+that belongs to no net and a timer run that fails are failures.
 ``make xtalk-report`` judges the scenes already in the output folder
 again, without timing them, for example after the list has changed.
 
