@@ -199,9 +199,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Slice inputs
 # ----------------------------------------------------------------------------
 
-# The slices' timing views time their own input paths without crosstalk,
-# which under the bound took up to 140 ps more in the flat block (the
-# request broadcast's pin buffers and repeaters), while the capture clock
+# The slices' timing views time their input paths without crosstalk,
+# which under the bound in release 1.3's flat reading took up to 140 ps
+# more inside a slice on the request broadcast, while the capture clock
 # came early. Read alone, the top therefore keeps 150 ps of setup at every
 # slice input, as a shorter period for those paths. The mode files leave
 # this out.

@@ -37,6 +37,7 @@ ORIGINS = [
     (r"split\d+", "split", "timing repair"),
     (r"remap\d+", "remap", "timing repair"),
     (r"hold\d+", "hold", "hold repair"),
+    (r"held_branch\d+", "held_branch", "repeaters on held nets"),
     (r"input\d+", "input", "port buffers"),
     (r"output\d+", "output", "port buffers"),
     (r"clkbuf_\S+", "clock tree", "clock tree"),
@@ -46,7 +47,7 @@ ORIGINS = [
 ]
 
 ORIGIN_ROWS = ["load_slew", "max_cap", "max_length", "fanout", "wire", "rebuffer", "split", "remap",
-               "hold", "input", "output", "clock tree", "synthesis", "other"]
+               "hold", "held_branch", "input", "output", "clock tree", "synthesis", "other"]
 
 CLASSES = ["clock", "scan", "reset", "ports", "ring/config", "spine", "internal"]
 

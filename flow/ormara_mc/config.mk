@@ -137,11 +137,13 @@ export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
 export ROUTE_XTALK_SIZING_ONLY  = 1
 export ROUTE_XTALK_HOLD_MARGIN  = 0
+export ROUTE_XTALK_HOLD_SKIP_BLOCKS = 1
 
-# Long branches of the test pins' trees into the reset tree, clock gates
-# and slices get a repeater halfway (route_test_branches.tcl)
-export TEST_BRANCH_LENGTH = 50
-export TEST_BRANCH_BUFFER = BUFx4_ASAP7_75t_R
+# Long branches of the reset tree's outputs, and of the test pins' trees
+# into the reset tree, clock gates and slices, get a repeater halfway
+# (route_held_branches.tcl)
+export HELD_BRANCH_LENGTH = 50
+export HELD_BRANCH_BUFFER = BUFx4_ASAP7_75t_R
 
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis; they take the extraction rules' figures

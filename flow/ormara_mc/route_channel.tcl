@@ -40,6 +40,26 @@ foreach name $channel_nets {
 }
 puts "channel: double spacing on [llength $channel_nets] nets of the 164 host ports"
 
+# Each of these wires runs half the channel beside a hundred that switch
+# with it, so under the crosstalk bound an INVx2 and a BUFx2 in line took
+# 390 ps to a response pin. Their drivers get at least six times the unit
+# drive, in their own threshold voltage.
+set channel_sized 0
+foreach name $channel_nets {
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {$driver == ""} {
+    continue
+  }
+  set cell [get_property $driver instance]
+  if {[regexp {^(BUF|INV)x(p33|p67|1|2|3|4|4f|5)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> kind size flavour]} {
+    set stronger [expr {$kind == "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$flavour
+    replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+    incr channel_sized
+  }
+}
+detailed_placement
+puts "channel: $channel_sized drivers of host port wires sized up"
+
 # ----------------------------------------------------------------------------
 # Request broadcast
 # ----------------------------------------------------------------------------
@@ -47,12 +67,16 @@ puts "channel: double spacing on [llength $channel_nets] nets of the 164 host po
 # The request register drives all eight slices through one repeater tree
 # per bit, whose wires run side by side along the spine and switch in the
 # same cycle. They get the same rule, from each slice pin back through
-# buffers and inverters to the register.
+# buffers and inverters to the register. Timing repair had left the tree's
+# INVx2 stages with 300 ps slews, so that under the crosstalk bound a
+# stage took 230 ps, and its buffers and inverters get the channel's
+# drive as well.
 set broadcast_pins [get_pins {u_slice*/req_valid u_slice*/req_data[*]}]
 if {[llength $broadcast_pins] != 8 * 97} {
   error "channel: [llength $broadcast_pins] request pins on the slices, [expr {8 * 97}] expected"
 }
 set broadcast_nets {}
+set broadcast_sized 0
 foreach pin $broadcast_pins {
   set net [get_nets -of_objects $pin]
   while {$net != ""} {
@@ -70,15 +94,21 @@ foreach pin $broadcast_pins {
     if {![regexp {^(BUF|INV|HB)} $master]} {
       break
     }
+    if {[regexp {^(BUF|INV)x(p33|p67|1|2|3|4|4f|5)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} {
+      set stronger [expr {$kind == "BUF" ? "BUFx6f" : "INVx6"}]_ASAP7_75t_$flavour
+      replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+      incr broadcast_sized
+    }
     set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
 }
 foreach name $broadcast_nets {
   assign_ndr -ndr host_channel -net $name
 }
-puts "channel: double spacing on [llength $broadcast_nets] request broadcast nets"
+detailed_placement
+puts "channel: double spacing on [llength $broadcast_nets] request broadcast nets, $broadcast_sized drivers sized up"
 
-# Repeaters on long test-pin branches
-if {[info exists ::env(TEST_BRANCH_LENGTH)]} {
-  source [file join [file dirname [info script]] route_test_branches.tcl]
+# Repeaters on long test and reset branches
+if {[info exists ::env(HELD_BRANCH_LENGTH)]} {
+  source [file join [file dirname [info script]] route_held_branches.tcl]
 }

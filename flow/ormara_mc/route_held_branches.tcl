@@ -1,49 +1,70 @@
 # ============================================================================
-# route_test_branches.tcl
-# Repeaters halfway along long test-pin branches
+# route_held_branches.tcl
+# Repeaters halfway along long test and reset branches
 # ============================================================================
 
-# test_mode and scan_en are held through a whole mode, and a glitch on a
-# branch into the reset tree, a clock gate or a slice passes straight
-# through to a clock or reset. Such branches of their buffer trees are
+# The test pins and the reset tree's outputs are held through a whole mode,
+# and a glitch on them passes straight to a clock or a reset: on a reset
+# net at any load, on test_mode and scan_en where they lead into the reset
+# tree, a clock gate or a slice. Long branches of their buffer trees are
 # held more by their own wire than by their drivers, so each group of
-# those loads further than TEST_BRANCH_LENGTH (um) from the driver gets a
+# such loads further than HELD_BRANCH_LENGTH (um) from the driver gets a
 # repeater halfway between them, which halves the wire on either side.
 set branch_block  [ord::get_db_block]
 set branch_dbu    [$branch_block getDbUnitsPerMicron]
-set branch_limit  [expr {$::env(TEST_BRANCH_LENGTH) * $branch_dbu}]
-set branch_group  [expr {$::env(TEST_BRANCH_LENGTH) / 2.0 * $branch_dbu}]
-set branch_master $::env(TEST_BRANCH_BUFFER)
+set branch_limit  [expr {$::env(HELD_BRANCH_LENGTH) * $branch_dbu}]
+set branch_group  [expr {$::env(HELD_BRANCH_LENGTH) / 2.0 * $branch_dbu}]
+set branch_master $::env(HELD_BRANCH_BUFFER)
 
 proc branch_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets of both test pins' trees, through buffers and inverters
-set branch_nets {}
-set branch_queue {}
-foreach port {test_mode scan_en} {
-  lappend branch_queue [[$branch_block findBTerm $port] getNet]
-}
-while {[llength $branch_queue] > 0} {
-  set net [lindex $branch_queue 0]
-  set branch_queue [lrange $branch_queue 1 end]
-  if {[lsearch -exact $branch_nets $net] >= 0} {
-    continue
-  }
-  lappend branch_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
-          lappend branch_queue [$other getNet]
+# Nets of the test pins' and the reset tree's buffer trees, through
+# buffers and inverters, each marked with whether every load counts
+proc held_tree {roots every} {
+  set found {}
+  set queue $roots
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found $net]} {
+      continue
+    }
+    dict set found $net $every
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+            lappend queue [$other getNet]
+          }
         }
       }
     }
   }
+  return $found
 }
+
+set test_roots {}
+foreach port {test_mode scan_en} {
+  lappend test_roots [[$branch_block findBTerm $port] getNet]
+}
+set reset_roots {}
+foreach port {core_rst_n ring_rst_n} {
+  lappend reset_roots [[$branch_block findBTerm $port] getNet]
+}
+foreach inst [$branch_block getInsts] {
+  if {[string match u_reset_tree.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        lappend reset_roots [$iterm getNet]
+      }
+    }
+  }
+}
+set branch_nets [dict merge [held_tree $test_roots 0] [held_tree $reset_roots 1]]
 
 # Loads that lead to a reset, a clock gate or a slice
 proc branch_reaches {iterm} {
@@ -70,7 +91,7 @@ proc branch_reaches {iterm} {
 
 # Far loads grouped by distance, one repeater each
 set branch_added 0
-foreach net $branch_nets {
+dict for {net every} $branch_nets {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -91,7 +112,8 @@ foreach net $branch_nets {
       continue
     }
     lassign [branch_centre $iterm] x y
-    if {abs($x - $x0) + abs($y - $y0) <= $branch_limit || ![branch_reaches $iterm]} {
+    if {abs($x - $x0) + abs($y - $y0) <= $branch_limit
+        || (!$every && ![branch_reaches $iterm])} {
       continue
     }
     set placed 0
@@ -125,10 +147,10 @@ foreach net $branch_nets {
     set x [expr {($x0 + $xs / $count) / 2.0 / $branch_dbu}]
     set y [expr {($y0 + $ys / $count) / 2.0 / $branch_dbu}]
     set inst [insert_buffer -buffer_cell $branch_master -load_pins $pins -location [list $x $y] \
-      -buffer_name test_branch -net_name test_branch]
+      -buffer_name held_branch -net_name held_branch]
     set_dont_touch $inst
     incr branch_added
   }
 }
 detailed_placement
-puts "test branches: $branch_added repeaters on [llength $branch_nets] nets of the test pins"
+puts "held branches: $branch_added repeaters on [dict size $branch_nets] nets of the test pins and resets"
