@@ -80,11 +80,29 @@ if {$xtalk_repair} {
   if {[info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]} {
     set_false_path -hold -from [all_inputs]
     set_false_path -hold -to [all_outputs]
+
+    # A hardened block's pins are the same kind of interface, whose hold
+    # the flat block judges with both sides' clocks. At the top the bound
+    # without windows asked for thousands of hold cells there.
+    set block_pins {}
+    if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)] && $::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)} {
+      foreach cell [get_cells *] {
+        if {[get_property $cell is_macro] && ![string match fakeram* [get_property $cell ref_name]]} {
+          lappend block_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+        }
+      }
+    }
+    if {[llength $block_pins] > 0} {
+      set_false_path -hold -to $block_pins
+    }
     hold_cells_only 1
     repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
     hold_cells_only 0
     unset_path_exceptions -hold -from [all_inputs]
     unset_path_exceptions -hold -to [all_outputs]
+    if {[llength $block_pins] > 0} {
+      unset_path_exceptions -hold -to $block_pins
+    }
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
   }
