@@ -123,6 +123,57 @@ proc read_reference_sdc {phase} {
   }
 }
 
+# Paths that the bound's hold repair leaves to the nominal repair. Without
+# the fixed reference every port would pay the bound twice. A hardened
+# block's pins are an interface that the flat block judges with both
+# sides' clocks (ROUTE_XTALK_HOLD_SKIP_BLOCKS), and with
+# ROUTE_XTALK_HOLD_SKIP_DATA only the scan steps between registers are
+# repaired under the bound. At the top the bound without windows asked for
+# over 3,000 hold cells, while the crosstalk check on release 1.3, which
+# had none, found only scan steps and port paths short of hold.
+proc bound_hold_exceptions {on} {
+  set fixed [expr {[info exists ::env(ROUTE_XTALK_FIXED_REFERENCE)] && $::env(ROUTE_XTALK_FIXED_REFERENCE)}]
+  if {$on} {
+    set ::bound_hold_blocks {}
+    set ::bound_hold_data {}
+    if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)] && $::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)} {
+      foreach cell [get_cells *] {
+        if {[get_property $cell is_macro] && ![string match fakeram* [get_property $cell ref_name]]} {
+          lappend ::bound_hold_blocks {*}[get_pins -of_objects $cell -filter "direction == input"]
+        }
+      }
+    }
+    if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_DATA)] && $::env(ROUTE_XTALK_HOLD_SKIP_DATA)} {
+      foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] == "D"} {
+          lappend ::bound_hold_data $pin
+        }
+      }
+    }
+    if {!$fixed} {
+      set_false_path -hold -from [all_inputs]
+      set_false_path -hold -to [all_outputs]
+    }
+    if {[llength $::bound_hold_blocks] > 0} {
+      set_false_path -hold -to $::bound_hold_blocks
+    }
+    if {[llength $::bound_hold_data] > 0} {
+      set_false_path -hold -from [all_registers] -to $::bound_hold_data
+    }
+  } else {
+    if {!$fixed} {
+      unset_path_exceptions -hold -from [all_inputs]
+      unset_path_exceptions -hold -to [all_outputs]
+    }
+    if {[llength $::bound_hold_blocks] > 0} {
+      unset_path_exceptions -hold -to $::bound_hold_blocks
+    }
+    if {[llength $::bound_hold_data] > 0} {
+      unset_path_exceptions -hold -from [all_registers] -to $::bound_hold_data
+    }
+  }
+}
+
 source [file join [file dirname [info script]] hold_cells.tcl]
 set xtalk_repair [expr {[info exists ::env(ROUTE_XTALK_REPAIR)] && $::env(ROUTE_XTALK_REPAIR)}]
 set fixed_reference [expr {[info exists ::env(ROUTE_XTALK_FIXED_REFERENCE)] && $::env(ROUTE_XTALK_FIXED_REFERENCE)}]
@@ -146,35 +197,11 @@ if {$xtalk_repair} {
   # so every port would pay the bound twice. Port paths are then left to
   # the repair below and judged by the crosstalk check alone.
   if {[info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]} {
-    if {!$fixed_reference} {
-      set_false_path -hold -from [all_inputs]
-      set_false_path -hold -to [all_outputs]
-    }
-
-    # A hardened block's pins are the same kind of interface, whose hold
-    # the flat block judges with both sides' clocks. At the top the bound
-    # without windows asked for thousands of hold cells there.
-    set block_pins {}
-    if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)] && $::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)} {
-      foreach cell [get_cells *] {
-        if {[get_property $cell is_macro] && ![string match fakeram* [get_property $cell ref_name]]} {
-          lappend block_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
-        }
-      }
-    }
-    if {[llength $block_pins] > 0} {
-      set_false_path -hold -to $block_pins
-    }
+    bound_hold_exceptions 1
     hold_cells_only 1
     repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
     hold_cells_only 0
-    if {!$fixed_reference} {
-      unset_path_exceptions -hold -from [all_inputs]
-      unset_path_exceptions -hold -to [all_outputs]
-    }
-    if {[llength $block_pins] > 0} {
-      unset_path_exceptions -hold -to $block_pins
-    }
+    bound_hold_exceptions 0
     if {!$fixed_reference} {
       set ::clock_tree_built 1
       read_sdc $::env(FLOW_SDC)
@@ -239,18 +266,13 @@ if {$xtalk_repair && [info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]
   read_bound_parasitics $coupled
   if {$fixed_reference} {
     read_reference_sdc bound
-  } else {
-    set_false_path -hold -from [all_inputs]
-    set_false_path -hold -to [all_outputs]
   }
+  bound_hold_exceptions 1
   report_routed_slack $review/summary_bound_patch.txt
   hold_cells_only 1
   repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
   hold_cells_only 0
-  if {!$fixed_reference} {
-    unset_path_exceptions -hold -from [all_inputs]
-    unset_path_exceptions -hold -to [all_outputs]
-  }
+  bound_hold_exceptions 0
   foreach corner {slow fast} {
     read_spef -corner $corner $coupled
   }
