@@ -126,27 +126,16 @@ proc read_reference_sdc {phase} {
 # Paths that the bound's hold repair leaves to the nominal repair. Without
 # the fixed reference every port would pay the bound twice. A hardened
 # block's pins are an interface that the flat block judges with both
-# sides' clocks (ROUTE_XTALK_HOLD_SKIP_BLOCKS), and with
-# ROUTE_XTALK_HOLD_SKIP_DATA only the scan steps between registers are
-# repaired under the bound. At the top the bound without windows asked for
-# over 3,000 hold cells, while the crosstalk check on release 1.3, which
-# had none, found only scan steps and port paths short of hold.
+# sides' clocks (ROUTE_XTALK_HOLD_SKIP_BLOCKS), and at the top the bound
+# without windows asked for thousands of hold cells there.
 proc bound_hold_exceptions {on} {
   set fixed [expr {[info exists ::env(ROUTE_XTALK_FIXED_REFERENCE)] && $::env(ROUTE_XTALK_FIXED_REFERENCE)}]
   if {$on} {
     set ::bound_hold_blocks {}
-    set ::bound_hold_data {}
     if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)] && $::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)} {
       foreach cell [get_cells *] {
         if {[get_property $cell is_macro] && ![string match fakeram* [get_property $cell ref_name]]} {
           lappend ::bound_hold_blocks {*}[get_pins -of_objects $cell -filter "direction == input"]
-        }
-      }
-    }
-    if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_DATA)] && $::env(ROUTE_XTALK_HOLD_SKIP_DATA)} {
-      foreach pin [all_registers -data_pins] {
-        if {[get_property $pin lib_pin_name] == "D"} {
-          lappend ::bound_hold_data $pin
         }
       }
     }
@@ -157,9 +146,6 @@ proc bound_hold_exceptions {on} {
     if {[llength $::bound_hold_blocks] > 0} {
       set_false_path -hold -to $::bound_hold_blocks
     }
-    if {[llength $::bound_hold_data] > 0} {
-      set_false_path -hold -from [all_registers] -to $::bound_hold_data
-    }
   } else {
     if {!$fixed} {
       unset_path_exceptions -hold -from [all_inputs]
@@ -167,9 +153,6 @@ proc bound_hold_exceptions {on} {
     }
     if {[llength $::bound_hold_blocks] > 0} {
       unset_path_exceptions -hold -to $::bound_hold_blocks
-    }
-    if {[llength $::bound_hold_data] > 0} {
-      unset_path_exceptions -hold -from [all_registers] -to $::bound_hold_data
     }
   }
 }
