@@ -130,11 +130,11 @@ export ROUTE_SETUP_MARGIN    = 40
 
 # The host port wires and the request broadcast are routed at double
 # spacing. Setup is repaired again under the crosstalk bound by sizing
-# drivers only, and hold under the bound on the scan steps between the
-# top's registers and on its ports, with the port budgets held at the
-# reference's nominal arrival as the crosstalk check holds them, and once
-# more after the new cells are routed (plan section 6.7). The slices'
-# pins are left to the flat reading.
+# drivers only, and hold under the bound on the top's own paths and
+# ports, with the port budgets held at the reference's nominal arrival as
+# the crosstalk check holds them, and once more after the new cells are
+# routed (plan section 6.7). The slices' pins are left to the flat
+# reading.
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/ormara_mc/route_channel.tcl
 export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
@@ -142,7 +142,6 @@ export ROUTE_XTALK_SIZING_ONLY  = 1
 export ROUTE_XTALK_HOLD_MARGIN  = 0
 export ROUTE_XTALK_HOLD_SKIP_BLOCKS = 1
 export ROUTE_XTALK_FIXED_REFERENCE = 1
-export ROUTE_XTALK_HOLD_SKIP_DATA  = 1
 export ROUTE_XTALK_HOLD_RECHECK    = 1
 
 # Long branches of the reset tree's outputs, and of the test pins' trees
