@@ -215,18 +215,3 @@ if {![info exists test_value]} {
   }
   set_max_delay [expr {$core_period - $slice_input_margin}] -from [get_clocks core_clk] -to $slice_inputs
 }
-
-# ----------------------------------------------------------------------------
-# Output hold for the flat reading
-# ----------------------------------------------------------------------------
-
-# Read flat, the reference register is the one nearest the mean arrival of
-# every register, the slices' included, which lies later than the top's
-# own, so the outputs' hold budgets start later. Under the crosstalk bound
-# the AXI4 outputs then missed hold flat by 0.7 ps while the top alone met
-# it by 6.8 ps. Read alone, the top therefore keeps 10 ps of hold at its
-# core clock outputs. The mode files leave this out.
-if {![info exists test_value]} {
-  set output_hold_margin 10
-  set_output_delay {*}$core_reference -min $output_hold_margin [concat $request_out $response_out $axi_out]
-}
