@@ -64,35 +64,111 @@ proc extract_with_couplings {name} {
   return $spef
 }
 
+# The port budgets count from a reference register. A neighbour balances
+# against that register's arrival without this block's crosstalk, so the
+# crosstalk check holds each budget at the reference's nominal arrival.
+# With ROUTE_XTALK_FIXED_REFERENCE the repairs under the bound read the
+# constraints the same way. The budgets keep their reference pin, so that
+# each corner keeps its own arrival, and take back the bound's shift of
+# that arrival: the latest at the slow corner for -max budgets and the
+# earliest at the fast corner for -min budgets, which decide setup and hold.
+# The other corner keeps a few ps of that shift.
+proc read_reference_sdc {phase} {
+  foreach command {set_input_delay set_output_delay} {
+    rename $command fixed_$command
+    proc $command {args} [string map [list COMMAND fixed_$command PHASE $phase] {
+      set index [lsearch -exact $args -reference_pin]
+      if {$index < 0} {
+        return [COMMAND {*}$args]
+      }
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      set pin   [lindex $args [expr {$index + 1}]]
+      set given [expr {"-min" in $args ? "min" : "max"}]
+      set side  $given
+      if {"COMMAND" == "fixed_set_output_delay"} {
+        set side [dict get {min max max min} $side]
+      }
+      set arrival [get_property $pin arrival_${side}_rise]
+      if {![string is double -strict $arrival]} {
+        error "route repair: no clock arrival at the port reference [get_full_name $pin]"
+      }
+      if {"PHASE" == "nominal"} {
+        set ::reference_nominal($clock,$side) $arrival
+        return [COMMAND {*}$args]
+      }
+      set shift [expr {$::reference_nominal($clock,$side) - $arrival}]
+      if {"COMMAND" == "fixed_set_output_delay"} {
+        set shift [expr {-$shift}]
+      }
+      set key "[string range COMMAND 10 end] $clock -$given"
+      set ::reference_shift($key) $shift
+      set args [lreplace $args end-1 end-1 [expr {[lindex $args end-1] + $shift}]]
+      return [COMMAND {*}$args]
+    }]
+  }
+  set ::clock_tree_built 1
+  set status [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename fixed_$command $command
+  }
+  if {$status} {
+    error $message
+  }
+  if {$phase != "nominal"} {
+    foreach key [lsort [array names ::reference_shift]] {
+      puts "route repair: $key shifted by [format %.1f $::reference_shift($key)] ps\
+        to the nominal reference arrival"
+    }
+  }
+}
+
 source [file join [file dirname [info script]] hold_cells.tcl]
 set xtalk_repair [expr {[info exists ::env(ROUTE_XTALK_REPAIR)] && $::env(ROUTE_XTALK_REPAIR)}]
+set fixed_reference [expr {[info exists ::env(ROUTE_XTALK_FIXED_REFERENCE)] && $::env(ROUTE_XTALK_FIXED_REFERENCE)}]
 if {$xtalk_repair} {
   set coupled [extract_with_couplings 5_2_route_coupled_before]
+  if {$fixed_reference} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $coupled
+    }
+    read_reference_sdc nominal
+  }
   read_bound_parasitics $coupled
+  if {$fixed_reference} {
+    read_reference_sdc bound
+  }
   report_routed_slack $review/summary_bound_before.txt
   repair_timing -setup -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN) {*}[expr {
     [info exists ::env(ROUTE_XTALK_SIZING_ONLY)] && $::env(ROUTE_XTALK_SIZING_ONLY) ? "-skip_buffering" : ""}]
 
-  # The port budgets count from a reference register, whose clock the bound
-  # moves too, so every port would pay the bound twice. Port paths are left
-  # to the repair below and judged by the crosstalk check, which holds the
-  # reference at its nominal time.
+  # Without the fixed reference the bound moves the reference's clock too,
+  # so every port would pay the bound twice. Port paths are then left to
+  # the repair below and judged by the crosstalk check alone.
   if {[info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]} {
-    set_false_path -hold -from [all_inputs]
-    set_false_path -hold -to [all_outputs]
+    if {!$fixed_reference} {
+      set_false_path -hold -from [all_inputs]
+      set_false_path -hold -to [all_outputs]
+    }
     hold_cells_only 1
     repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
     hold_cells_only 0
-    unset_path_exceptions -hold -from [all_inputs]
-    unset_path_exceptions -hold -to [all_outputs]
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
+    if {!$fixed_reference} {
+      unset_path_exceptions -hold -from [all_inputs]
+      unset_path_exceptions -hold -to [all_outputs]
+      set ::clock_tree_built 1
+      read_sdc $::env(FLOW_SDC)
+    }
   }
   report_routed_slack $review/summary_bound_repaired.txt
 
   # Back to the extracted wires for the repairs below
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_before.spef
+  }
+  if {$fixed_reference} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
   }
 }
 
