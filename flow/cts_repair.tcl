@@ -26,6 +26,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] enable_pull.tcl]
 estimate_parasitics -placement
 
+# Repeaters into far enables
+source [file join [file dirname [info script]] enable_repeaters.tcl]
+estimate_parasitics -placement
+
 # Setup first. Hold is repaired here only to CTS_HOLD_MARGIN, because the
 # estimated clock wires are not yet those of the routed tree, and the
 # routed, extracted design is repaired to the full margin.
