@@ -139,6 +139,7 @@ dict for {feed_net_name feed_iterms} $feed_nets {
       && [dict exists $feed_upsize $feed_base]} {
     set feed_twin [$feed_db findMaster [dict get $feed_upsize $feed_base]$feed_flavour]
     if {$feed_twin != "NULL" && [$feed_gate swapMaster $feed_twin]} {
+      lappend ::enable_drivers [$feed_gate getName]
       incr feed_sized
     }
   }
@@ -175,12 +176,13 @@ dict for {feed_net_name feed_iterms} $feed_nets {
   }
 }
 
-# The repairs that follow would take the chains back as needless buffers.
-# The drivers are left free, because many stand in the fill buffer's state
-# logic, whose paths the setup repair must still be able to rebuild.
-if {[info exists ::enable_repeaters]} {
-  foreach feed_name $::enable_repeaters {
-    [$feed_block findInst $feed_name] setDoNotTouch 1
+# The repairs that follow would take the chains back as needless buffers
+# and size the drivers down again
+foreach feed_list {::enable_repeaters ::enable_drivers} {
+  if {[info exists $feed_list]} {
+    foreach feed_name [set $feed_list] {
+      [$feed_block findInst $feed_name] setDoNotTouch 1
+    }
   }
 }
 puts "enable repeaters: $feed_count repeaters in $feed_chains chains, $feed_sized drivers sized up"
