@@ -57,6 +57,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
+# Enables further than 25 um from their drivers are fed through BUFx6f
+# repeaters at most 25 um apart. Of release 1.3's enables that missed their
+# noise margin, none had less than 1.2 kohm of wire (about 25 um), and a
+# BUFx6f through that much holds well under the margin.
+export ENABLE_REPEATER_DISTANCE = 25
+
 # Hold is bought where the wires are known. The tree's estimate repairs
 # only real misses, global route only those beyond the estimate's error
 # (27 ps in run 015), and the routed, extracted design the full margin.
@@ -80,3 +86,8 @@ export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
 export ROUTE_XTALK_HOLD_MARGIN  = 0
+
+# Port paths take their hold cells under the bound as well, with the budgets
+# held at the reference register's nominal arrival as the crosstalk check
+# holds them
+export ROUTE_XTALK_FIXED_REFERENCE = 1
