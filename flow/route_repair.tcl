@@ -198,6 +198,52 @@ global_route -end_incremental -allow_congestion
 detailed_route {*}$::all_args
 
 # ----------------------------------------------------------------------------
+# Second hold pass under the bound
+# ----------------------------------------------------------------------------
+
+# Routing the new cells moves wires beside many others, and on the slice the
+# bound's worst hold fell from +2.9 to -28.2 ps over that patch. With
+# ROUTE_XTALK_HOLD_RECHECK the routed patch is extracted again and hold is
+# repaired once more under the bound, with the same budgets and margins;
+# the few cells that this adds are routed as a second patch.
+if {$xtalk_repair && [info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]
+    && [info exists ::env(ROUTE_XTALK_HOLD_RECHECK)] && $::env(ROUTE_XTALK_HOLD_RECHECK)} {
+  global_route -start_incremental
+  set coupled [extract_with_couplings 5_2_route_coupled_patch]
+  if {$fixed_reference} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $coupled
+    }
+    read_reference_sdc nominal
+  }
+  read_bound_parasitics $coupled
+  if {$fixed_reference} {
+    read_reference_sdc bound
+  } else {
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+  }
+  report_routed_slack $review/summary_bound_patch.txt
+  hold_cells_only 1
+  repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
+  hold_cells_only 0
+  if {!$fixed_reference} {
+    unset_path_exceptions -hold -from [all_inputs]
+    unset_path_exceptions -hold -to [all_outputs]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $coupled
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$::all_args
+}
+
+# ----------------------------------------------------------------------------
 # Slack after repair
 # ----------------------------------------------------------------------------
 
