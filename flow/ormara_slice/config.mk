@@ -57,11 +57,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
-# Enables further than 25 um from their drivers are fed through BUFx6f
-# repeaters at most 25 um apart. Of release 1.3's enables that missed their
-# noise margin, none had less than 1.2 kohm of wire (about 25 um), and a
-# BUFx6f through that much holds well under the margin.
-export ENABLE_REPEATER_DISTANCE = 25
+# Enables further than 27 um from their drivers are fed through BUFx6f
+# repeaters at most 27 um apart. At 30 um one segment of a chain went over
+# its noise margin, and at 25 um the repeaters took the global route to 95
+# GCell edges over capacity.
+export ENABLE_REPEATER_DISTANCE = 27
 
 # Hold is bought where the wires are known. The tree's estimate repairs
 # only real misses, global route only those beyond the estimate's error
@@ -91,3 +91,7 @@ export ROUTE_XTALK_HOLD_MARGIN  = 0
 # held at the reference register's nominal arrival as the crosstalk check
 # holds them
 export ROUTE_XTALK_FIXED_REFERENCE = 1
+
+# The routed patch of hold cells moves the bound's hold by some 30 ps, so it
+# is extracted and repaired under the bound once more
+export ROUTE_XTALK_HOLD_RECHECK = 1
