@@ -204,10 +204,15 @@ detailed_route {*}$::all_args
 # Routing the new cells moves wires beside many others, and on the slice the
 # bound's worst hold fell from +2.9 to -28.2 ps over that patch. With
 # ROUTE_XTALK_HOLD_RECHECK the routed patch is extracted again and hold is
-# repaired once more under the bound, with the same budgets and margins;
-# the few cells that this adds are routed as a second patch.
+# repaired once more under the bound, with the same budgets, to
+# ROUTE_XTALK_RECHECK_MARGIN (ROUTE_XTALK_HOLD_MARGIN unless given). The
+# cells that this adds are routed as a second patch.
 if {$xtalk_repair && [info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]
     && [info exists ::env(ROUTE_XTALK_HOLD_RECHECK)] && $::env(ROUTE_XTALK_HOLD_RECHECK)} {
+  set recheck_margin $::env(ROUTE_XTALK_HOLD_MARGIN)
+  if {[info exists ::env(ROUTE_XTALK_RECHECK_MARGIN)]} {
+    set recheck_margin $::env(ROUTE_XTALK_RECHECK_MARGIN)
+  }
   global_route -start_incremental
   set coupled [extract_with_couplings 5_2_route_coupled_patch]
   if {$fixed_reference} {
@@ -225,7 +230,7 @@ if {$xtalk_repair && [info exists ::env(ROUTE_XTALK_HOLD_MARGIN)]
   }
   report_routed_slack $review/summary_bound_patch.txt
   hold_cells_only 1
-  repair_timing -hold -hold_margin $::env(ROUTE_XTALK_HOLD_MARGIN) -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $recheck_margin -setup_margin $::env(ROUTE_XTALK_SETUP_MARGIN)
   hold_cells_only 0
   if {!$fixed_reference} {
     unset_path_exceptions -hold -from [all_inputs]
