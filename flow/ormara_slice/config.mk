@@ -93,5 +93,8 @@ export ROUTE_XTALK_HOLD_MARGIN  = 0
 export ROUTE_XTALK_FIXED_REFERENCE = 1
 
 # The routed patch of hold cells moves the bound's hold by some 30 ps, so it
-# is extracted and repaired under the bound once more
-export ROUTE_XTALK_HOLD_RECHECK = 1
+# is extracted and repaired under the bound once more. At a margin of 0 the
+# repair also pads every end that meets hold narrowly, which took 642 cells
+# for 15 failing ends; just under 0 it takes only the misses.
+export ROUTE_XTALK_HOLD_RECHECK  = 1
+export ROUTE_XTALK_RECHECK_MARGIN = -1
