@@ -57,6 +57,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
+# Enables further than 27 um from their drivers are fed through BUFx6f
+# repeaters at most 27 um apart. At 30 um one segment of a chain went over
+# its noise margin, and at 25 um the repeaters took the global route to 95
+# GCell edges over capacity.
+export ENABLE_REPEATER_DISTANCE = 27
+
 # Hold is bought where the wires are known. The tree's estimate repairs
 # only real misses, global route only those beyond the estimate's error
 # (27 ps in run 015), and the routed, extracted design the full margin.
@@ -80,3 +86,15 @@ export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_XTALK_REPAIR       = 1
 export ROUTE_XTALK_SETUP_MARGIN = 0
 export ROUTE_XTALK_HOLD_MARGIN  = 0
+
+# Port paths take their hold cells under the bound as well, with the budgets
+# held at the reference register's nominal arrival as the crosstalk check
+# holds them
+export ROUTE_XTALK_FIXED_REFERENCE = 1
+
+# The routed patch of hold cells moves the bound's hold by some 30 ps, so it
+# is extracted and repaired under the bound once more. At a margin of 0 the
+# repair also pads every end that meets hold narrowly, which took 642 cells
+# for 15 failing ends; just under 0 it takes only the misses.
+export ROUTE_XTALK_HOLD_RECHECK  = 1
+export ROUTE_XTALK_RECHECK_MARGIN = -1
