@@ -133,16 +133,17 @@ export ROUTE_SETUP_MARGIN    = 40
 # drivers only, and hold under the bound on the top's own paths and
 # ports, with the port budgets held at the reference's nominal arrival as
 # the crosstalk check holds them, and once more after the new cells are
-# routed (plan section 6.7). The slices' pins are left to the flat
-# reading.
+# routed, there only where hold is missed (plan section 6.7). The slices'
+# pins are left to the flat reading.
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/ormara_mc/route_channel.tcl
-export ROUTE_XTALK_REPAIR       = 1
-export ROUTE_XTALK_SETUP_MARGIN = 0
-export ROUTE_XTALK_SIZING_ONLY  = 1
-export ROUTE_XTALK_HOLD_MARGIN  = 0
+export ROUTE_XTALK_REPAIR           = 1
+export ROUTE_XTALK_SETUP_MARGIN     = 0
+export ROUTE_XTALK_SIZING_ONLY      = 1
+export ROUTE_XTALK_HOLD_MARGIN      = 0
 export ROUTE_XTALK_HOLD_SKIP_BLOCKS = 1
-export ROUTE_XTALK_FIXED_REFERENCE = 1
-export ROUTE_XTALK_HOLD_RECHECK    = 1
+export ROUTE_XTALK_FIXED_REFERENCE  = 1
+export ROUTE_XTALK_HOLD_RECHECK     = 1
+export ROUTE_XTALK_RECHECK_MARGIN   = -1
 
 # Long branches of the reset tree's outputs, and of the test pins' trees
 # into the reset tree, clock gates and slices, get a repeater halfway
