@@ -215,3 +215,19 @@ if {![info exists test_value]} {
   }
   set_max_delay [expr {$core_period - $slice_input_margin}] -from [get_clocks core_clk] -to $slice_inputs
 }
+
+# ----------------------------------------------------------------------------
+# Output hold for the flat reading
+# ----------------------------------------------------------------------------
+
+# Read flat, the reference register is the one nearest the mean arrival of
+# every register, the slices' included, which lies later than the top's
+# own, so the outputs' hold budgets start later there. Under the crosstalk
+# bound the AXI4 outputs missed hold flat by 2.4 ps while the top alone met
+# it by 6.8 ps. The routed repair, which marks itself, therefore keeps
+# 10 ps of hold at the core clock outputs. Earlier stages and the mode
+# files leave this out.
+if {![info exists test_value] && [info exists ::routed_repair]} {
+  set output_hold_margin 10
+  set_output_delay {*}$core_reference -min $output_hold_margin [concat $request_out $response_out $axi_out]
+}
