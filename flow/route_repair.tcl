@@ -25,6 +25,9 @@ proc report_routed_slack {file} {
 set review $::env(REPORTS_DIR)/5_2_route_review
 file mkdir $review
 
+# Constraints read from here on may hold goals of the routed repair alone
+set ::routed_repair 1
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
