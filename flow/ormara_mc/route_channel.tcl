@@ -16,9 +16,14 @@ if {[llength $channel_ports] != 164} {
 
 create_ndr -name host_channel -spacing *2
 set channel_nets {}
+set output_nets {}
 foreach port $channel_ports {
   set net [get_nets -of_objects $port]
   lappend channel_nets [get_name $net]
+  set output [expr {[get_property $port direction] == "output"}]
+  if {$output} {
+    lappend output_nets [get_name $net]
+  }
 
   # The port buffer's other net carries the rest of the way down
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -30,6 +35,9 @@ foreach port $channel_ports {
       set other_net [get_nets -quiet -of_objects $other]
       if {$other_net != ""} {
         lappend channel_nets [get_name $other_net]
+        if {$output} {
+          lappend output_nets [get_name $other_net]
+        }
       }
     }
   }
@@ -42,10 +50,12 @@ puts "channel: double spacing on [llength $channel_nets] nets of the 164 host po
 
 # Each of these wires runs half the channel beside a hundred that switch
 # with it, so under the crosstalk bound an INVx2 and a BUFx2 in line took
-# 390 ps to a response pin. Their drivers get at least six times the unit
-# drive, in their own threshold voltage.
+# 390 ps to a response pin. The output wires' drivers get at least six
+# times the unit drive, in their own threshold voltage. The request
+# inputs met setup under the bound as they were, and stronger drivers
+# there cost hold cells at the port registers.
 set channel_sized 0
-foreach name $channel_nets {
+foreach name [lsort -unique $output_nets] {
   set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
   if {$driver == ""} {
     continue
@@ -58,7 +68,7 @@ foreach name $channel_nets {
   }
 }
 detailed_placement
-puts "channel: $channel_sized drivers of host port wires sized up"
+puts "channel: $channel_sized drivers of host output wires sized up"
 
 # ----------------------------------------------------------------------------
 # Request broadcast
