@@ -127,18 +127,22 @@ proc read_reference_sdc {phase} {
 }
 
 # Paths that the bound's hold repair leaves to the nominal repair. Without
-# the fixed reference every port would pay the bound twice. A hardened
-# block's pins are an interface that the flat block judges with both
-# sides' clocks (ROUTE_XTALK_HOLD_SKIP_BLOCKS), and at the top the bound
-# without windows asked for thousands of hold cells there.
+# the fixed reference every port would pay the bound twice. Paths into and
+# out of a hardened block are an interface that the flat block judges
+# with both sides' clocks (ROUTE_XTALK_HOLD_SKIP_BLOCKS). At the top the
+# bound without windows, which delays the top's capture clocks against
+# the slices' views, asked for about 2,300 hold cells on the slices'
+# outputs alone.
 proc bound_hold_exceptions {on} {
   set fixed [expr {[info exists ::env(ROUTE_XTALK_FIXED_REFERENCE)] && $::env(ROUTE_XTALK_FIXED_REFERENCE)}]
   if {$on} {
     set ::bound_hold_blocks {}
+    set ::bound_hold_outputs {}
     if {[info exists ::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)] && $::env(ROUTE_XTALK_HOLD_SKIP_BLOCKS)} {
       foreach cell [get_cells *] {
         if {[get_property $cell is_macro] && ![string match fakeram* [get_property $cell ref_name]]} {
           lappend ::bound_hold_blocks {*}[get_pins -of_objects $cell -filter "direction == input"]
+          lappend ::bound_hold_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
         }
       }
     }
@@ -148,6 +152,7 @@ proc bound_hold_exceptions {on} {
     }
     if {[llength $::bound_hold_blocks] > 0} {
       set_false_path -hold -to $::bound_hold_blocks
+      set_false_path -hold -through $::bound_hold_outputs
     }
   } else {
     if {!$fixed} {
@@ -156,6 +161,7 @@ proc bound_hold_exceptions {on} {
     }
     if {[llength $::bound_hold_blocks] > 0} {
       unset_path_exceptions -hold -to $::bound_hold_blocks
+      unset_path_exceptions -hold -through $::bound_hold_outputs
     }
   }
 }
