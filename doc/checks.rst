@@ -13,8 +13,10 @@ static drop of the slice and the top added together, the static drop of
 the flat block with every slice in context, the delay that crosstalk
 can add at each level and flat, and the glitch that it can put on a
 held net.
-Each script prints one line with its figure and PASS or FAIL, and exits
-with 0 only on PASS.
+Each script prints one line with its figure and PASS, OPEN or FAIL, and
+exits with 0 on PASS and OPEN.
+OPEN means that every miss is listed with its figure and cause (sections
+9.4 and 10.3), and stands in the project's open items.
 A missing file, an unread line or section, a crash or a time-out is a
 FAIL.
 Each check first tests the tools and Python modules of its later steps
@@ -37,11 +39,12 @@ The scripts are listed in the table below.
    In-context      scripts/ir_context.py             flat drop at 1.25x     At most 3% of the supply, and
    drop                                                                     each level alone within 1% of
                                                                             its sign-off
-   Crosstalk       scripts/xtalk_*.py, .tcl, .sh     setup, hold (ps),      No negative slack, or a miss
-                                                     window bound           listed with its worst figure
+   Crosstalk       scripts/xtalk_*.py, .tcl, .sh     setup, hold (ps),      No negative slack (open while
+                                                     window bound           listed misses remain)
    Glitch          scripts/noise_margins.py,         peak against the       No clock, reset, SRAM control
                    xtalk_slews.tcl, xtalk_glitch.py  receiver's margin      or clock-gate enable net over
-                                                                            its margin unless listed
+                                                                            its margin (open while listed
+                                                                            victims remain)
    ==============  ================================  =====================  ==============================
 
 The simulator call of the scan shift is kept with the other tool rules

@@ -382,8 +382,9 @@ Release 1.3 (run 027), with the glitch check on its layouts (run 028)
 and the enable-pull trial (run 029), was read again before release
 1.4.
 The findings are given in the table below.
-The fixes of T1, T2, T3 and T5 are made at the cause in release 1.4,
-and those of T4 and T6 are in place.
+The fixes of T1, T2 and T3 are made in release 1.4 (run 030), and those
+of T4 and T6 are in place; what remains of T1, T2 and T3, and T5, which
+was not done, stand in the project's open items.
 
 .. list-table:: Release 1.3 findings
    :header-rows: 1
@@ -403,10 +404,15 @@ and those of T4 and T6 are in place.
        to stay within 24,000 instances, which was a target of release
        1.2's recovery and is not a limit of the specification.
      - serious
-     - Hold is repaired under the window bound on the top's scan steps
-       and on the port paths at each level, and the top's instance
-       count may pass 24,000 where that repair needs it.
-     - make xtalk-timing, hold at the fast corner; release 1.4 record
+     - Both levels repair hold under the bound on their own paths and
+       ports, with the port budgets held at the reference's nominal
+       arrival as the check holds them, and once more after the new
+       cells are routed. The top leaves paths into and out of the
+       slices to the flat reading and keeps 10 ps of hold at its
+       outputs for it; it holds 25,642 instances against 26,000.
+     - make xtalk-timing, hold at the fast corner: slice +3.3 ps, top
+       +6.6 ps; flat -7.4 ps on two response outputs and two slice
+       outputs, listed (run 030, section 3)
    * - T2
      - Setup under the crosstalk bound misses flat by -107.7 ps on 287
        paths of the request broadcast into the slices' input queues,
@@ -415,11 +421,15 @@ and those of T4 and T6 are in place.
        buffers are its smallest inverters. The slice alone misses by
        -4.2 ps on one path, compare_q to a data SRAM's wd_in.
      - serious
-     - Setup is repaired under the window bound at the cause: the
-       request broadcast's delay from the top's drivers through the
-       slice's pin buffers, and the compare_q path into wd_in.
-     - make xtalk-timing, setup at the slow corner, flat and slice;
-       release 1.4 record
+     - The top keeps 150 ps of setup at the slice inputs while it is
+       laid out, and the broadcast's buffers and inverters, which had
+       300 ps slews, get six times unit drive, with double spacing on
+       all its nets. The slice's routed repair meets compare_q into
+       wd_in under the bound.
+     - make xtalk-timing, setup at the slow corner: the broadcast and
+       the slice meet it (slice +7.7 ps); the top's host outputs miss
+       by 34.6 ps (27.4 ps flat) after the hold patches, listed (run
+       030, section 3)
    * - T3
      - 70 listed victims of the classes that always fail are over
        their noise margin, 35 at the slice and the top and the same
@@ -431,12 +441,16 @@ and those of T4 and T6 are in place.
        and global-route overflow rose from 87 to 117 edges, and
        neither was traced.
      - serious
-     - Each enable reaches its receiver over a short wire: its last
-       gate or a repeater is placed beside the clock gate or SRAM, weak
-       drivers (AND3x1, AND4x1) are sized up and the scan_en stubs to
-       the test enables are kept short. The setup loss and the
-       overflow rise are traced before the layout is kept.
-     - make glitch at each level and flat; release 1.4 record
+     - The setup loss was a hold cell on a shared stem after the tree
+       stage rebuilt the fill buffer's fan-out, and the overflow the
+       moved gates' input wires in the third SRAM channel. The slice
+       feeds each far enable through BUFx6f repeaters at most 27 um
+       apart instead, with its weak driver sized up and kept; the top
+       puts a repeater halfway along every long branch of its test
+       pins and reset tree.
+     - make glitch at each level and flat: no victim in the slice,
+       one clock-gate enable of the top's AXI4 manager (1.17), listed
+       (run 030, section 2)
    * - T4
      - The crosstalk and glitch checks printed PASS with misses still
        listed in their lists, which signoff/pending did not carry, so
@@ -461,8 +475,11 @@ and those of T4 and T6 are in place.
        release 1.2's with six draws.
      - moderate
      - Further draws of the drc check on release 1.4's top, at least
-       the six that release 1.2's top had.
-     - make drc-draws and make drc-coverage; release 1.4 record
+       the six that release 1.2's top had. A draw of the top takes
+       about 36 minutes on 12 cores, and one was run for release 1.4,
+       whose top stands at 29.4%; the slice's four draws cover 55.6%.
+       Open.
+     - make drc-draws and make drc-coverage (run 030, section 7)
    * - T6
      - This table had no rows for the readings of releases 1.2 and 1.3.
      - minor

@@ -19,7 +19,7 @@ checkout.
                           ormara_slice alone
    LEF                    Abstracts of ormara_mc and ormara_slice
    Liberty                ormara_mc and ormara_slice at the slow, typical
-                          and fast corners, each written in its own session
+                          and fast corners, each written in a timer run of its own
    Netlist                Final Verilog of both levels
    SPEF                   Extracted parasitics of both levels, from the one
                           set of extraction rules that serves every corner
@@ -43,8 +43,8 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured window is 473.4 to 531.5 ps at the slow corner and 318.5
-to 368.9 ps at the fast corner (run 027), and the Liberty views of
+The measured window is 480.5 to 537.7 ps at the slow corner and 320.6
+to 373.5 ps at the fast corner (run 030), and the Liberty views of
 ormara_mc give the insertion delay as clock tree path arcs.
 The clock owner must balance the DRAM controller's tree against these
 figures.
@@ -87,22 +87,21 @@ The FTL cluster and the DRAM controller must therefore time their side
 against a clock whose arrival equals the block's insertion delay at
 that corner.
 That reference is given for each corner in the table below, measured
-from the clock pin as the top's sign-off reads it (run 027, the late
+from the clock pin as the top's sign-off reads it (run 030, the late
 clock arrival at the reference register, as the crosstalk check's
-nominal view reads it; the typical corner was not read in run 027 and
-keeps run 026's figure).
+nominal view reads it; the typical corner was not read).
 The top's sign-off takes the mean over its own registers and the
 slices' timing views; read flat, with every slice register counted, the
-reference lies 16.0 ps later at the slow corner and 17.1 ps at the fast
-corner (run 027; 25.6 ps slow in run 026).
+reference lies 11.9 ps later at the slow corner and 16.7 ps at the fast
+corner (run 030; 16.0 and 17.1 ps in run 027).
 
 .. table:: Clock reference of the port budgets
 
    =========  =========  ==========  =========  ==============================
    Clock      Slow       Typical     Fast       Ports timed against it
    =========  =========  ==========  =========  ==============================
-   core_clk   492.4 ps   394.0 ps    331.6 ps   Request, response, AXI4, test
-   ring_clk   129.5 ps   70.6 ps     78.0 ps    Register ring
+   core_clk   497.7 ps   not read    334.8 ps   Request, response, AXI4, test
+   ring_clk   57.0 ps    not read    35.6 ps    Register ring
    =========  =========  ==========  =========  ==============================
 
 The outside time allowed to each interface is given in the table below.
@@ -174,9 +173,9 @@ The slices use M1 to M6, with their supply pins on M6.
    ===================  ===================================  ===================================
 
 
-The block draws 178.19 mW over the power-virus window at the typical
-corner (run 027), 166.2 mW of it in the eight slices, whose SRAMs draw
-13.18 mW of each slice's 20.78 mW, and 11.95 mW in the top's own logic.
+The block draws 178.71 mW over the power-virus window at the typical
+corner (run 030), 166.4 mW of it in the eight slices, whose SRAMs draw
+13.18 mW of each slice's 20.80 mW, and 12.40 mW in the top's own logic.
 Every power and drop figure since release 1.1 is read over the workload
 run's virus window, the 4,000 cycles from workload_window_start_ns to
 workload_window_end_ns, in which all eight slices migrate while fills
@@ -187,16 +186,16 @@ The static drop is given in the table below, on each basis that was
 analysed.
 Every figure rests on the SRAMs' abstract power and is an estimate.
 
-.. table:: Static drop over the virus window, run 027
+.. table:: Static drop over the virus window, run 030
 
    ===================================  =========  =========  ========================
    Basis                                VDD        VSS        Analysis
    ===================================  =========  =========  ========================
-   Slice alone, fed at its M6 pins      0.143%     0.160%     Slice sign-off
-   Top, each slice drawn at one point   1.149%     1.146%     Top sign-off
-   Sum of both, 1.25x, worst slice      1.615%     1.633%     IR sum
-   Flat block, slices in context        0.427%     0.449%     In-context analysis
-   Same at 1.25x                        0.533%     0.562%     In-context analysis
+   Slice alone, fed at its M6 pins      0.145%     0.166%     Slice sign-off
+   Top, each slice drawn at one point   1.150%     1.148%     Top sign-off
+   Sum of both, 1.25x, worst slice      1.618%     1.642%     IR sum
+   Flat block, slices in context        0.429%     0.454%     In-context analysis
+   Same at 1.25x                        0.536%     0.568%     In-context analysis
    ===================================  =========  =========  ========================
 
 The drop of every basis over the whole run and over the window, on
@@ -249,32 +248,41 @@ more, charges a coupling twice on late paths and not at all on early
 ones where the aggressor's switching window meets the victim's, and
 holds each port budget at the reference register's nominal arrival, as
 a neighbour sees it.
-The worst slack under that bound is given in the table below (run 027,
+The worst slack under that bound is given in the table below (run 030,
 func; slow corner for setup, fast for hold).
 
 .. table:: Slack under the crosstalk bound
 
-   ===========  ==========  ==========  =========================================
-   Scene        Setup       Hold        Misses
-   ===========  ==========  ==========  =========================================
-   Slice alone  -4.2 ps     -17.3 ps    One SRAM data path; input ports
-   Top alone    +4.0 ps     -21.9 ps    Ports; scan steps between leaves
-   Flat block   -107.7 ps   -16.7 ps    Request broadcast into the slices; scan
-                                        steps and ports
-   ===========  ==========  ==========  =========================================
+   ===========  ==========  ==========
+   Scene        Setup       Hold
+   ===========  ==========  ==========
+   Slice alone  +7.7 ps     +3.3 ps
+   Top alone    -34.6 ps    +6.6 ps
+   Flat block   -27.4 ps    -7.4 ps
+   ===========  ==========  ==========
 
-The port paths miss hold at each level alone because the outside
-arrival stays at the nominal reference while the block's own capture
-clock carries its crosstalk.
-A neighbour whose launch clock shares the block's clock distribution
-sees less, and one that does not should allow 22 ps of hold on the
-block's inputs (the request, response and AXI4 ports).
-The flat setup miss lies inside the block, on the request broadcast
-from the spine's centre into the slices.
-The 164 host port wires are routed at double spacing through the north
-row's centre channel.
+The fixes by class are these.
+Both levels repair setup and hold under the bound after routing, with
+the port budgets held at the reference's nominal arrival, and repair
+hold once more after the new cells are routed.
+The 164 host port wires and the request broadcast from the spine's
+centre into the slices run at double spacing, and the broadcast's and
+the host outputs' buffers and inverters have six times unit drive or
+more.
+While the top is laid out it keeps 150 ps of setup at every slice input
+for the slices' own input paths under crosstalk, and 10 ps of hold at
+its core clock outputs for the flat reading's later reference.
+The top's setup misses are on the host side (req_ready, resp_valid and
+eight response collector registers), which the setup pass under the
+bound met before the hold cells' routing patches moved them; the flat
+hold misses are two response outputs, whose budgets start about 17 ps
+later flat at the fast corner, and two slice outputs into the AXI4
+manager (-1.3 ps).
+A neighbour that times the response outputs against the later flat
+reference should allow 8 ps of hold on them.
 Couplings between the block and the chip's wires above it, and between
-the top's wires and the slices' inside the block, were not analysed.
+the top's wires and the slices' inside the block, were not analysed, nor
+were couplings under 0.1 fF, which the extraction grounds.
 
 The glitch check gives the peak that couplings can put on a held net
 against the noise margins of the cells that it drives (own checks,
@@ -282,56 +290,64 @@ section 10), with margins and holding resistances from the kit's
 transistor netlists in the circuit simulator, each victim's extracted
 network solved exactly, and every aggressor switching at its fastest
 slew, peaks added.
-Its results are given in the table below (run 028; ratio of peak to
+Its results are given in the table below (run 030; ratio of peak to
 margin, worst over both corners and modes).
 
 .. table:: Glitch against the noise margin
 
-   ==================  ============  ============  ============  =========================================
-   Class               Slice alone   Top alone     Flat block    Over the margin
-   ==================  ============  ============  ============  =========================================
-   Clock               0.91          0.61          0.91          None
-   Reset               0.15          1.09          1.10          test_mode into the core reset bypass
-   SRAM control        2.10          no net        2.10          Chip enables of two data SRAMs
-   Clock-gate enable   1.50          1.12          1.50          31 slice enables (26 of the fill
-                                                                 buffer's gates); one scan_en branch
-   ==================  ============  ============  ============  =========================================
+   ==================  ============  ============  ============
+   Class               Slice alone   Top alone     Flat block
+   ==================  ============  ============  ============
+   Clock               0.92          0.50          0.92
+   Reset               0.10          0.70          0.70
+   SRAM control        0.60          no net        0.60
+   Clock-gate enable   0.91          1.17          1.17
+   ==================  ============  ============  ============
 
-The 70 victims over their margin are listed in tests/glitch_misses.tsv
-with their figures.
+No clock, reset or SRAM control net exceeds its margin.
+One clock-gate enable of the top does: that of the AXI4 manager's
+error-line clock gate 2, an OR3x4 through 2.9 kohm of wire (1.17), which
+is listed as open.
+In the slice every far clock-gate enable, test enable and SRAM enable
+is fed through repeaters at most 27 um apart, the last beside the pin;
+at the top every long branch of the reset tree's outputs and of the test
+pins' trees has a repeater halfway.
 An integrator's wires over the block add couplings that the check does
 not hold; the block's inputs are assumed held by the BUFx4 driving
 cell of the constraints, and its outputs are judged against the
 smallest margin of any cell.
+Glitch width, supply noise and couplings under 0.1 fF are not analysed.
 
 10. Open items
 ==============
 
-The items below are open at release 1.3 (run 027).
+The items below are open at release 1.4 (run 030).
+Each has a row in the project's open items, and the crosstalk and
+glitch checks print OPEN while their listed misses remain.
 
 - The crosstalk misses of section 9, listed in tests/xtalk_misses.tsv,
-  and the glitch misses, listed in tests/glitch_misses.tsv: 31
-  clock-gate enables and two SRAM chip enables in each slice, and two
-  test nets of the top, over their noise margin (run 028).
-- Global routing leaves 87 GCell edges of the slice and 22 of the top
-  over their adjusted capacity, all with free tracks, and detailed
-  routing ends with no violation at either level. The top's lie west
-  of the host channel at the spine, where the host wires turn and the
-  response buses meet the landing buffers.
+  and the glitch victim of section 9, listed in tests/glitch_misses.tsv.
+- Global routing leaves 87 GCell edges of the slice and 2 of the top
+  over their adjusted capacity (10 after the top's repair at that
+  stage), all with free tracks, and detailed routing ends with no
+  violation at either level. The slice's lie in its third SRAM channel,
+  the top's at the host channel on the spine.
 - The port budgets count from the mean clock arrival of every
   register. The top's sign-off reads it as in section 4, while read
-  flat, with every slice register counted, it lies 16.0 ps later at the
-  slow corner (run 027; 25.6 ps in run 026). The top's routed repair
-  keeps 40 ps of setup for the difference, and flat timing passes with
-  49.3 ps, but a neighbour that times against the later reference sees
-  the block's input paths that much shorter.
+  flat, with every slice register counted, it lies 11.9 ps later at the
+  slow corner and 16.7 ps at the fast corner (run 030). The top's routed
+  repair keeps 40 ps of setup and 10 ps of output hold for the
+  difference, and flat timing passes with 40.5 ps, but a neighbour that
+  times against the later reference sees the block's input paths that
+  much shorter and its outputs' hold that much harder.
 - Every SRAM figure rests on the kit's abstract and typical-only SRAM
   views: SRAM pin timing, SRAM power and therefore every drop figure
   are estimates.
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
-- DRC ran on sampled windows of the release 1.3 layouts, 55.6% of the
-  slice's and 41.9% of the top's with the further draws (run 027).
+- DRC ran on sampled windows of the release 1.4 layouts: 55.6% of the
+  slice's with four further draws and 29.4% of the top's with one
+  (run 030).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside

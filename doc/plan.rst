@@ -39,7 +39,11 @@ stages' second entries, which were added after the estimate, and behind
 every register that drives a true value stands an inverter at its QN
 pin (1,429 in all), because the kit's scan flip-flop has no Q output.
 Layout adds scan, the clock tree, port buffers, repair buffers and hold
-cells, and the routed top is held at 24,000 placed instances at most.
+cells.
+Release 1.2's area recovery aimed at 24,000 placed instances for the
+routed top, a target and not a limit of the specification, and release
+1.4 allows 26,000 for the cells that its glitch and crosstalk fixes
+need (25,642, counted by cause in the run 030 record).
 
 .. table:: Top size by unit, synthesis
 
@@ -529,34 +533,55 @@ The layouts answer the bound at its causes, as follows.
   where the layout tool's own extraction books 25.9 pF, and setup is
   repaired under the bound before hold repair, at the top by sizing
   drivers only.
-  The slice also repairs hold under the bound on its internal paths.
-  The top does not, because without windows that asked for 1,362 hold
-  cells, against 24,000 instances at most.
+* Hold is repaired under the bound too, with the port budgets held at
+  the reference's nominal arrival as the crosstalk check holds them, so
+  that ports are repaired where the check judges them.
+  Routing the new hold cells moved the worst hold under the bound by up
+  to 30 ps at both levels, so hold is repaired once more under the bound
+  after they are routed, where it is missed.
+  The top leaves the slices' pins to the flat reading, where the bound
+  without windows asked for about 1,500 more hold cells.
 * Port buffers keep their size during hold repair.
   One input buffer of the request port had been sized into a hold cell
   (HB2xp67), which then drove 125 um of the host channel under the
   bound.
-* The 164 host port wires are routed at double spacing through the
-  north row's centre channel, since all of them switch in the same
-  cycle as their neighbours.
-  The request broadcast's 964 nets at double spacing as well took the
-  top to 25,429 instances, and were left at the default rule.
+* The 164 host port wires and the request broadcast's 877 nets are
+  routed at double spacing, since each switches in the same cycle as
+  its neighbours, and the weak buffers and inverters of the broadcast
+  and of the host outputs are sized to six times unit drive; stronger
+  request input buffers cost hold cells at the port registers and were
+  left as they were.
+  Timing repair, content with the nominal slack, had left the
+  broadcast's INVx2 stages with slews of 300 ps, which took 230 ps a
+  stage under the bound.
+* The slices' timing views time the slices' own input paths without
+  crosstalk, which under the bound took up to 140 ps more in release
+  1.3's flat reading.
+  While it is laid out, the top therefore keeps 150 ps of setup at every
+  slice input, and its routed repair keeps 10 ps of hold at its core
+  clock outputs, whose budgets start later in the flat reading.
+
+In release 1.4 the slice meets the window bound (+7.7 ps setup, +3.3 ps
+hold), and so do the request broadcast and the top's hold; the top's
+host outputs miss setup by 34.6 ps (27.4 ps flat), since its setup pass
+under the bound comes before the hold cells' routing patches, and two
+response outputs miss hold flat by 7.4 ps, whose budgets start 17 ps
+later flat at the fast corner on the new slice (run 030).
 
 The trunk and the H-tree carry double width and double spacing.
 Below them the tree builder gives the upper half of each tree's levels
 its default rule, double spacing, at both levels, and the nets at the
 registers keep the default width and spacing.
-The analysis does not ask for more spacing on the trees.
-The clock's part in the remaining misses is its delay on the capture
-side of port paths and scan steps, and most of the trunk's coupling is
-to wires that cross it, which spacing does not reach.
+The analysis does not ask for more spacing on the trees, since most of
+the trunk's coupling is to wires that cross it, which spacing does not
+reach.
 
 Port paths are judged against budgets fixed at the reference's nominal
 arrival, so each level alone also pays the crosstalk of its own clock
-tree against an outside world that has none.
-Their hold misses at each level alone are listed, and the flat block,
-where both ends of each path share the trunk, is the design's check of
-the interface.
+tree against an outside world that has none, and each level's routed
+repair answers that with hold cells at its ports.
+The flat block, where both ends of each path share the trunk, is the
+design's check of the interface.
 
 The same extraction gives each held net's peak noise against the noise
 margins of the cells that it drives (Ormara-MC own checks, section 10).
@@ -571,13 +596,13 @@ No clock net of either tree reaches its margin: the worst is 0.91 of
 it in the slice (a gated tree's first level, 257 mV against 281 mV at the fast
 corner) and 0.61 at the top, where the trunk's rule and the tree's
 strong drivers keep the peaks low.
-The misses are enables held by small drivers through long wires whose
-capacitance is one half to four fifths couplings.
+In release 1.3 the misses were enables held by small drivers through
+long wires whose capacitance is one half to four fifths couplings.
 In the slice, 31 clock-gate enables, 26 of them the fill buffer's line,
-value and info gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding and
-1.2 to 3.2 kohm of wire at the fast corner; worst 424 mV against 283 mV,
-1.50), and the chip enables of two data SRAMs, driven by AND4x1 cells
-(2.10 and 1.29).
+value and info gates (OR2x2 and similar, 501 ohm to 2.5 kohm of holding
+and 1.2 to 3.2 kohm of wire at the fast corner; worst 424 mV against
+283 mV, 1.50), and the chip enables of two data SRAMs, driven by AND4x1
+cells (2.10 and 1.29).
 At the top, the test_mode branch into the core reset synchronizer's
 bypass (1.09), and a scan_en branch to the clock gates' test enables in
 scan_shift (1.12).
@@ -585,16 +610,23 @@ The wire's own resistance holds as much of each peak as the driver's,
 and at these time constants the peak follows the coupling share, so a
 stronger driver at the far end helps little and spacing alone lowers
 only the couplings.
-The cure at their cause is a short wire into the receiver: the enable's
-last gate, or a repeater of x4 drive or more, placed beside the clock
-gate or SRAM.
-It changes the slice's layout and so is left to the next release; the
-victims are listed with their figures in tests/glitch_misses.tsv.
-A trial that moves every far enable gate onto its clock gate or beside
-its SRAM pin after the tree (run 029, flow/enable_pull.tcl) left 6 of
-the slice's 33 misses, at +58.3 ps of setup against +115.6 ps: three
-scan_en branches, which it does not move, and three gates that hold
-with 2.5 to 3.3 kohm.
+
+The cure is a short wire into each receiver.
+In the slice, every clock-gate enable, test enable and SRAM chip or
+write enable whose driver stands further away is fed through a chain of
+BUFx6f repeaters at most 27 um apart, the last beside the pin, and its
+weak driver is sized to x2 or x4 and kept.
+Moving the enable gates themselves instead (run 029) stretched their
+inputs and lost 57 ps of setup and 30 edges of global routing.
+At the top, every branch longer than 50 um of the reset tree's outputs,
+and of the test pins' trees into the reset tree, the clock gates and
+the slices, gets a BUFx4 repeater halfway, which halves the wire on
+either side.
+In release 1.4 no slice net of these classes reaches its margin (worst
+0.92, a clock net, and 0.91 for an enable), nor any reset or SRAM
+control net at any level; at the top the enable of the AXI4 manager's
+error-line clock gate 2 is over it (1.17, an OR3x4 through 2.9 kohm),
+since the top does not use the enable repeaters (run 030).
 
 7. Power
 ========
