@@ -149,12 +149,15 @@ module config_regs
 
   // A request that drops while the sequencer checks was abandoned by a ring
   // reset. The command still finishes and its answer is dropped.
+  //
+  // Read data and error have no reset. The ring side still sees the
+  // acknowledge for up to two ring_clk edges after a core reset clears it,
+  // and then takes them as the answer, so they keep the answer of the access
+  // that the core completed until the next access loads them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state            <= STATE_IDLE;
       ring_acknowledge <= 1'b0;
-      ring_error       <= 1'b0;
-      ring_read_data   <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin

@@ -119,7 +119,8 @@ module ring_node
     end
   end
 
-  // Read data and error are held by the core while the acknowledge is high
+  // Read data and error are held by the core from the acknowledge's rise
+  // until its next access, through a core reset
   always_ff @(posedge ring_clk) begin
     if (core_request && acknowledge_seen) begin
       if (core_error) begin
