@@ -173,7 +173,7 @@ ir-sum:
 # Every check runs, a failed one too, and the last line counts the
 # verdicts. A check that exits 0 and prints OPEN has only listed misses
 # left, and counts as open rather than passed, as in the sign-off's verdict.
-OWN_CHECKS ?= scan-shift vt-share clock-window flat-timing xtalk-timing glitch ir-sum ir-context
+OWN_CHECKS ?= xcheck scan-shift vt-share clock-window flat-timing xtalk-timing glitch ir-sum ir-context
 OWN_LOGS    = build/checks/own
 
 own-checks:

@@ -13,6 +13,8 @@ static drop of the slice and the top added together, the static drop of
 the flat block with every slice in context, the delay that crosstalk
 can add at each level and flat, and the glitch that it can put on a
 held net.
+A short four-state simulation of the RTL (tb/xcheck_tb.sv) runs with
+them and fails if any control output is unknown after reset.
 Each script prints one line with its figure and PASS, OPEN or FAIL, and
 exits with 0 on PASS and OPEN.
 OPEN means that every miss is listed with its figure and cause (sections
@@ -31,6 +33,8 @@ The scripts are listed in the table below.
    ==============  ================================  =====================  ==============================
    Check           Scripts                           Figure                 Pass rule
    ==============  ================================  =====================  ==============================
+   Four-state      tb/xcheck_tb.sv                   unknown control        No control output unknown
+   reset                                             outputs                after either reset
    Scan shift      scripts/scan_shift/               wrong bits per chain   No bit lost, changed or unknown
    SLVT share      scripts/vt_share.py               slvt_pct               At most 32% of cells
    Clock window    scripts/clock_window.tcl          insertion, skew (ps)   At most 595 ps and 100 ps
