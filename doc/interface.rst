@@ -556,8 +556,12 @@ flit.
 The node passes each access to the core domain by a four-phase
 handshake.
 The request, its address and data are held in ring_clk registers while
-the request is high, and the core's read data and error flag are held in
-core_clk registers while the acknowledge is high.
+the request is high.
+The core's read data and error flag are held in core_clk registers from
+the acknowledge's rise until the core's next access.
+No reset clears them, because the node can still see the acknowledge
+for two ring_clk edges after a core reset has cleared it, and then
+takes them as the answer.
 Each side sees the other's handshake line through a two-stage
 synchronizer.
 A ring access takes about 5 ring_clk cycles from the addressed flit to

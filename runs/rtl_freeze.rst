@@ -49,4 +49,12 @@ test, named in its commit and in the table below.
             configuration listed them as moved    depth (12), without padded
             registers and they rested on the      slots; the moved-register
             random runs alone.                    entry is removed.
+   d28d5b2  A ring access that met a core reset   The core's ring read data
+            was answered cmd 2 with the data      and error flag have no
+            that the reset had cleared: the ring  reset and keep the answer
+            node still saw the acknowledge for    of the completed access
+            up to two ring_clk edges after the    until the core's next
+            reset cleared it, and took error 0    access.
+            and data 0 as the answer (the resets
+            run's answer sweep).
    =======  ====================================  ===========================
