@@ -1039,12 +1039,24 @@ When every request misses, 375 slots remain, enough for 88 moves per
 Each request causes at most one fill, and a fill is one R beat, so the
 port's rate bounds the read beats at 1,000 per 1,000 cycles.
 The top's write chain passes one write-back per cycle, so the W beats
-have the same bound.
+have the same bound, which the dirty victims of requests and of moves
+share.
 A fill holds a buffer entry for the DRAM latency and about 15 cycles
 more, and its dirty victim holds a second entry until the write
 response.
 With the DRAM model answering in 4 to 12 cycles, the 12 entries of a
-slice cover both.
+slice cover both only while the write channel keeps up.
+Where the dirty victims of requests and moves together need more than
+one write-back per cycle, write-backs queue in the buffer and the port
+accepts fewer than 980 requests per 1,000 cycles.
+A table of dirty lines does this when requests of new lines meet a
+migration, since every request's victim and every move's is then
+written back.
+The sustained lookup target of 980 is therefore set on the workload
+run's mix (testbench notes, section 7), in which every request of the
+window misses on a new line of the migrating function, 40% of them
+updates, the DRAM model answers in 4 to 12 cycles, and resp_ready and
+every AXI4 ready are high.
 At 8 to 32 cycles with 95% ready, release 1.0's setting, the entries run
 out, and a trial run accepted only 927 requests per 1,000 cycles, with
 927 fills and 788 write-backs.
@@ -1103,9 +1115,9 @@ so these access rates do not change its SRAM share.
 
 The port, fill and write-back figures are within 1% of their bounds.
 The moves, the tag accesses and the empty slots are not.
-The write channel is offered a write-back for every fill and for most
-moves, more than its one per cycle, so write-backs queue in the buffer,
-which then holds 8.5 of its 12 entries on average.
+The dirty victims of requests and moves hold the write channel at its
+bound, so write-backs queue in the buffer, which then holds 8.5 of its
+12 entries on average.
 About 100 slots per 1,000 cycles stay empty because a request or a move
 waits for free entries, and moves, which need three, are held the most.
 A mix with fewer dirty victims frees the buffer but lowers the write
