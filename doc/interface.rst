@@ -79,6 +79,9 @@ function has no range.
 A ring access that reaches the core domain during the reset or before
 the clear has finished is answered with an error flit, and it has no
 effect.
+This holds also for an access made while core_clk is stopped in reset,
+whose error flit may then wait until the clock runs again and the reset
+is released.
 
 Effect of ring_rst_n alone.
 The ring node returns to idle and drives no flits.
@@ -99,8 +102,9 @@ Each slice then writes all 256 tag rows and all 64 color-table entries
 with zeros in 256 cycles, and raises init_done.
 The top collects init_done from the eight slices into one clear-done
 flag.
-req_ready first rises no earlier than the cycle after clear-done is
-set, and no later than 270 core_clk cycles after core_rst_n rises.
+req_ready, axi_bready and axi_rready first rise together, on the edge
+that sets clear-done, at most 270 core_clk cycles after core_rst_n
+rises.
 
 3. Request and response ports
 =============================
@@ -128,6 +132,8 @@ The signals are listed in the table below.
 
 The requester must hold req_data stable while req_valid is high and
 req_ready is low.
+req_valid may fall before the transfer, and the request is then not
+taken.
 The block holds resp_data stable while resp_valid is high and
 resp_ready is low.
 req_ready may depend on the block's state but never on req_valid.
@@ -436,8 +442,10 @@ line.
 During a release, a request of F that hits is served from the previous
 range and answered with outcome 1, and one that misses is answered with
 error cause 0 and allocates nothing.
-A release that meets a write-back error ends with the error bit set in
-STATUS.
+A release ignores the base and size fields of RESIZE.
+A release of a function that has no range is accepted and leaves every
+range as it was.
+Write-back errors met by a release are reported as section 7.3 gives.
 
 Only one resize or release runs at a time.
 A RESIZE write while one runs is answered with an error flit.
@@ -500,6 +508,8 @@ and clear-done is set.
 A fill whose RRESP is not OKAY is not installed.
 Its way and buffer entry are freed, and its request is answered with
 error cause 1.
+Requests that waited on its line are issued again, and a lookup or
+update among them misses and fills the line.
 A write-back that was not asked for by a clean or invalidate (a victim
 or release write-back) and gets BRESP other than OKAY is recorded in
 the WBERR registers (section 7), and the line is dropped.
@@ -549,6 +559,9 @@ An access to an address with no register, a write to a read-only
 register, a read of RESIZE, and any access that reaches the core domain while core reset
 is asserted or clear-done is not yet set, is answered with an error
 flit.
+The node sees clear-done through a two-stage synchronizer, so an access
+up to three ring_clk cycles after req_ready first rises may still be
+answered with an error flit.
 
 7.2 Crossing
 ------------
@@ -560,11 +573,12 @@ the request is high, and the core's read data and error flag are held in
 core_clk registers while the acknowledge is high.
 Each side sees the other's handshake line through a two-stage
 synchronizer.
-A ring access takes about 5 ring_clk cycles from the addressed flit to
-its response flit at a core_clk of 800 MHz.
-A RESIZE write takes longer, because it is answered after the range
-check, which reads the 64 rows of the range table in about 70 core_clk
-cycles.
+At a core_clk of 800 MHz, an access that finds the handshake idle takes
+at most 5 ring_clk cycles from the addressed flit to its response flit.
+A RESIZE write takes at most 22, because it is answered after the range
+check, which reads the 64 rows of the range table.
+Each flit that the node forwards or refuses while a response waits for
+the output slot delays that response by one ring_clk cycle.
 
 7.3 Register map
 ----------------
@@ -593,11 +607,15 @@ A RESIZE write whose check fails, or that arrives while resize_busy is
 set, is answered with an error flit.
 An accepted RESIZE write is answered once its range check has passed,
 and resize_busy stays set until the resize completes.
-resize_error is set when a release met a write-back error and is
-cleared by the next accepted RESIZE write.
+resize_error is set when a write-back of the release's walk fails, and
+is cleared by the next accepted RESIZE write.
+A failed write-back of an older entry of the function, which the engines
+wait for, does not set it and is reported as section 6.2 gives.
 WBERR_LO and WBERR_HI hold the first write-back error after wb_error was
 last cleared, and later errors are not recorded until it is cleared.
 They read zero before the first error.
+After a read of WBERR_HI they keep the error that they hold until the
+next one is recorded.
 Where two slices report an error in the same cycle, the one that first
 reaches the capture register is kept and the other is not recorded.
 REGION applies to a transfer where it leaves the block, one cycle after
@@ -689,7 +707,9 @@ have taken the write.
 The top keeps 8 request credits for each slice, and each slice keeps 4
 response credits, one for each entry of its landing buffer at the top.
 Four entries cover the three-cycle credit loop, so one slice can answer
-one hit per cycle.
+one lookup hit per cycle.
+An update hit takes a second issue slot for its line write, so a slice
+answers update hits at most every second cycle.
 req_credit and resp_credit are one-cycle pulses, one per freed entry.
 mem_fill_valid and mem_bresp_valid have no ready.
 The slice keeps room for every fill and write response that it awaits.
