@@ -57,7 +57,7 @@ synchronizer and the two-stage reset tree to the slices, so every slice
 sees its synchronous reset for at least one clock edge.
 The minimum length of ring_rst_n covers the two stages of the ring reset
 synchronizer and the two-stage synchronizer of the core acknowledge
-(section 6.3), so the ring node never starts a new access against a
+(section 7.2), so the ring node never starts a new access against a
 stale acknowledge.
 Both resets can be asserted in any order and at any time, together or
 alone.
