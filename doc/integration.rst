@@ -43,8 +43,8 @@ The block's own tree brings every register and SRAM clock pin of both
 levels into one window, planned as 470 to 560 ps after the core_clk pin
 at the slow corner, with at most 595 ps of insertion delay and 100 ps
 of skew.
-The measured window is 480.5 to 537.7 ps at the slow corner and 320.6
-to 373.5 ps at the fast corner (run 030), and the Liberty views of
+The measured window is 482.3 to 536.9 ps at the slow corner and 322.9
+to 373.2 ps at the fast corner (run 031), and the Liberty views of
 ormara_mc give the insertion delay as clock tree path arcs.
 The clock owner must balance the DRAM controller's tree against these
 figures.
@@ -87,21 +87,22 @@ The FTL cluster and the DRAM controller must therefore time their side
 against a clock whose arrival equals the block's insertion delay at
 that corner.
 That reference is given for each corner in the table below, measured
-from the clock pin as the top's sign-off reads it (run 030, the late
+from the clock pin as the top's sign-off reads it (run 031, the late
 clock arrival at the reference register, as the crosstalk check's
 nominal view reads it; the typical corner was not read).
 The top's sign-off takes the mean over its own registers and the
 slices' timing views; read flat, with every slice register counted, the
-reference lies 11.9 ps later at the slow corner and 16.7 ps at the fast
-corner (run 030; 16.0 and 17.1 ps in run 027).
+reference lies 10.0 ps later at the slow corner and 13.9 ps at the fast
+corner (run 031; 11.3 ps at the fast corner on the early arrival, which
+hold budgets count from).
 
 .. table:: Clock reference of the port budgets
 
    =========  =========  ==========  =========  ==============================
    Clock      Slow       Typical     Fast       Ports timed against it
    =========  =========  ==========  =========  ==============================
-   core_clk   497.7 ps   not read    334.8 ps   Request, response, AXI4, test
-   ring_clk   57.0 ps    not read    35.6 ps    Register ring
+   core_clk   502.4 ps   not read    338.7 ps   Request, response, AXI4, test
+   ring_clk   49.6 ps    not read    30.2 ps    Register ring
    =========  =========  ==========  =========  ==============================
 
 The outside time allowed to each interface is given in the table below.
@@ -173,9 +174,9 @@ The slices use M1 to M6, with their supply pins on M6.
    ===================  ===================================  ===================================
 
 
-The block draws 178.71 mW over the power-virus window at the typical
-corner (run 030), 166.4 mW of it in the eight slices, whose SRAMs draw
-13.18 mW of each slice's 20.80 mW, and 12.40 mW in the top's own logic.
+The block draws 178.39 mW over the power-virus window at the typical
+corner (run 031), 166.4 mW of it in the eight slices, whose SRAMs draw
+13.18 mW of each slice's 20.80 mW, and 12.02 mW in the top's own logic.
 Every power and drop figure since release 1.1 is read over the workload
 run's virus window, the 4,000 cycles from workload_window_start_ns to
 workload_window_end_ns, in which all eight slices migrate while fills
@@ -186,16 +187,16 @@ The static drop is given in the table below, on each basis that was
 analysed.
 Every figure rests on the SRAMs' abstract power and is an estimate.
 
-.. table:: Static drop over the virus window, run 030
+.. table:: Static drop over the virus window, run 031
 
    ===================================  =========  =========  ========================
    Basis                                VDD        VSS        Analysis
    ===================================  =========  =========  ========================
    Slice alone, fed at its M6 pins      0.145%     0.166%     Slice sign-off
-   Top, each slice drawn at one point   1.150%     1.148%     Top sign-off
-   Sum of both, 1.25x, worst slice      1.618%     1.642%     IR sum
-   Flat block, slices in context        0.429%     0.454%     In-context analysis
-   Same at 1.25x                        0.536%     0.568%     In-context analysis
+   Top, each slice drawn at one point   1.151%     1.146%     Top sign-off
+   Sum of both, 1.25x, worst slice      1.620%     1.640%     IR sum
+   Flat block, slices in context        0.428%     0.449%     In-context analysis
+   Same at 1.25x                        0.536%     0.561%     In-context analysis
    ===================================  =========  =========  ========================
 
 The drop of every basis over the whole run and over the window, on
@@ -248,7 +249,7 @@ more, charges a coupling twice on late paths and not at all on early
 ones where the aggressor's switching window meets the victim's, and
 holds each port budget at the reference register's nominal arrival, as
 a neighbour sees it.
-The worst slack under that bound is given in the table below (run 030,
+The worst slack under that bound is given in the table below (run 031,
 func; slow corner for setup, fast for hold).
 
 .. table:: Slack under the crosstalk bound
@@ -257,8 +258,8 @@ func; slow corner for setup, fast for hold).
    Scene        Setup       Hold
    ===========  ==========  ==========
    Slice alone  +7.7 ps     +3.3 ps
-   Top alone    -34.6 ps    +6.6 ps
-   Flat block   -27.4 ps    -7.4 ps
+   Top alone    +8.7 ps     +6.2 ps
+   Flat block   +1.3 ps     -2.3 ps
    ===========  ==========  ==========
 
 The fixes by class are these.
@@ -272,14 +273,11 @@ more.
 While the top is laid out it keeps 150 ps of setup at every slice input
 for the slices' own input paths under crosstalk, and 10 ps of hold at
 its core clock outputs for the flat reading's later reference.
-The top's setup misses are on the host side (req_ready, resp_valid and
-eight response collector registers), which the setup pass under the
-bound met before the hold cells' routing patches moved them; the flat
-hold misses are two response outputs, whose budgets start about 17 ps
-later flat at the fast corner, and two slice outputs into the AXI4
-manager (-1.3 ps).
-A neighbour that times the response outputs against the later flat
-reference should allow 8 ps of hold on them.
+Read flat, hold misses on three AXI4 write data outputs (axi_wdata[46],
+[35] and [27]), whose budgets start 11.3 ps later flat at the fast
+corner, beyond the 10 ps output margin.
+A neighbour that times the AXI4 outputs against the later flat
+reference should allow 3 ps of hold on them.
 Couplings between the block and the chip's wires above it, and between
 the top's wires and the slices' inside the block, were not analysed, nor
 were couplings under 0.1 fF, which the extraction grounds.
@@ -290,7 +288,7 @@ section 10), with margins and holding resistances from the kit's
 transistor netlists in the circuit simulator, each victim's extracted
 network solved exactly, and every aggressor switching at its fastest
 slew, peaks added.
-Its results are given in the table below (run 030; ratio of peak to
+Its results are given in the table below (run 031; ratio of peak to
 margin, worst over both corners and modes).
 
 .. table:: Glitch against the noise margin
@@ -298,16 +296,17 @@ margin, worst over both corners and modes).
    ==================  ============  ============  ============
    Class               Slice alone   Top alone     Flat block
    ==================  ============  ============  ============
-   Clock               0.92          0.50          0.92
-   Reset               0.10          0.70          0.70
+   Clock               0.92          0.67          0.92
+   Reset               0.10          0.80          0.80
    SRAM control        0.60          no net        0.60
-   Clock-gate enable   0.91          1.17          1.17
+   Clock-gate enable   0.90          0.85          0.90
    ==================  ============  ============  ============
 
-No clock, reset or SRAM control net exceeds its margin.
-One clock-gate enable of the top does: that of the AXI4 manager's
-error-line clock gate 2, an OR3x4 through 2.9 kohm of wire (1.17), which
-is listed as open.
+No clock, reset, SRAM control or clock-gate enable net exceeds its
+margin.
+The top's worst clock-gate enables are those of the AXI4 manager's
+error-line clock gates 3 and 2 (0.85), an OR3x1 and an OR3x2 through
+1.2 and 2.6 kohm of wire.
 In the slice every far clock-gate enable, test enable and SRAM enable
 is fed through repeaters at most 27 um apart, the last beside the pin;
 at the top every long branch of the reset tree's outputs and of the test
@@ -321,23 +320,22 @@ Glitch width, supply noise and couplings under 0.1 fF are not analysed.
 10. Open items
 ==============
 
-The items below are open at release 1.4 (run 030).
+The items below are open at release 1.5 (run 031).
 Each has a row in the project's open items, and the crosstalk and
 glitch checks print OPEN while their listed misses remain.
 
-- The crosstalk misses of section 9, listed in tests/xtalk_misses.tsv,
-  and the glitch victim of section 9, listed in tests/glitch_misses.tsv.
-- Global routing leaves 87 GCell edges of the slice and 2 of the top
-  over their adjusted capacity (10 after the top's repair at that
-  stage), all with free tracks, and detailed routing ends with no
+- The crosstalk miss of section 9, listed in tests/xtalk_misses.tsv.
+- Global routing leaves 87 GCell edges of the slice and 8 of the top
+  over their adjusted capacity, all with free tracks, and detailed
+  routing ends with no
   violation at either level. The slice's lie in its third SRAM channel,
   the top's at the host channel on the spine.
 - The port budgets count from the mean clock arrival of every
   register. The top's sign-off reads it as in section 4, while read
-  flat, with every slice register counted, it lies 11.9 ps later at the
-  slow corner and 16.7 ps at the fast corner (run 030). The top's routed
+  flat, with every slice register counted, it lies 10.0 ps later at the
+  slow corner and 13.9 ps at the fast corner (run 031). The top's routed
   repair keeps 40 ps of setup and 10 ps of output hold for the
-  difference, and flat timing passes with 40.5 ps, but a neighbour that
+  difference, and flat timing passes with 42.1 ps, but a neighbour that
   times against the later reference sees the block's input paths that
   much shorter and its outputs' hold that much harder.
 - Every SRAM figure rests on the kit's abstract and typical-only SRAM
@@ -345,9 +343,9 @@ glitch checks print OPEN while their listed misses remain.
   are estimates.
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
-- DRC ran on sampled windows of the release 1.4 layouts: 55.6% of the
-  slice's with four further draws and 29.4% of the top's with one
-  (run 030).
+- DRC ran on sampled windows of the release 1.5 layouts: 55.6% of the
+  slice's with four further draws and 29.3% of the top's with one
+  (run 031).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.
   Two of them, the table-busy compare and the engine request outside

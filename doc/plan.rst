@@ -43,7 +43,7 @@ cells.
 Release 1.2's area recovery aimed at 24,000 placed instances for the
 routed top, a target and not a limit of the specification, and release
 1.4 allows 26,000 for the cells that its glitch and crosstalk fixes
-need (25,642, counted by cause in the run 030 record).
+need (25,123 in release 1.5, counted by cause in the run 031 record).
 
 .. table:: Top size by unit, synthesis
 
@@ -561,12 +561,11 @@ The layouts answer the bound at its causes, as follows.
   slice input, and its routed repair keeps 10 ps of hold at its core
   clock outputs, whose budgets start later in the flat reading.
 
-In release 1.4 the slice meets the window bound (+7.7 ps setup, +3.3 ps
-hold), and so do the request broadcast and the top's hold; the top's
-host outputs miss setup by 34.6 ps (27.4 ps flat), since its setup pass
-under the bound comes before the hold cells' routing patches, and two
-response outputs miss hold flat by 7.4 ps, whose budgets start 17 ps
-later flat at the fast corner on the new slice (run 030).
+In release 1.5 the slice and the top each meet the window bound (slice
++7.7 ps setup and +3.3 ps hold, top +8.7 and +6.2 ps), and the flat
+block meets it in setup (+1.3 ps); three AXI4 write data outputs miss
+hold flat by 2.3 ps, whose budgets start 11.3 ps later flat at the fast
+corner, beyond the 10 ps output margin (run 031).
 
 The trunk and the H-tree carry double width and double spacing.
 Below them the tree builder gives the upper half of each tree's levels
@@ -622,11 +621,9 @@ At the top, every branch longer than 50 um of the reset tree's outputs,
 and of the test pins' trees into the reset tree, the clock gates and
 the slices, gets a BUFx4 repeater halfway, which halves the wire on
 either side.
-In release 1.4 no slice net of these classes reaches its margin (worst
-0.92, a clock net, and 0.91 for an enable), nor any reset or SRAM
-control net at any level; at the top the enable of the AXI4 manager's
-error-line clock gate 2 is over it (1.17, an OR3x4 through 2.9 kohm),
-since the top does not use the enable repeaters (run 030).
+In release 1.5 no net of these classes reaches its margin at any level
+(worst 0.92, a slice clock net, 0.90 for a slice enable and 0.85 for
+the top's error-line clock gate enables) (run 031).
 
 7. Power
 ========

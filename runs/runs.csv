@@ -38,3 +38,5 @@ run,level,stage,cells,setup_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,change,
 029,ormara_slice,trial route,27455,58.3,0.0,13.6,117,n/a,n/a,trial not released: enable gates pulled beside their clock gates and SRAMs after the tree (ENABLE_PULL_DISTANCE = 10; 60 gates); glitch misses 33 -> 6 (clock-gate enables 31 -> 4); sign-off slack steps only,029_trial_enable_pull.rst
 030,ormara_slice,sign-off,28075,56.1,0.0,12.9,87,0,4758.6,release 1.4: far enables fed through BUFx6f repeaters at most 27 um apart with their drivers sized up; port hold and a second hold pass under the crosstalk bound; crosstalk window bound +7.7 / +3.3 ps; no glitch victim; power 20.80 mW; SIGNOFF PASS,030_release_1_4.rst
 030,ormara_mc,sign-off,25642,51.0,0.0,9.9,2,0,4588.0,release 1.4: 150 ps kept at the slice inputs; request broadcast and host outputs driven harder and spaced; repeaters on long test and reset branches; hold under the crosstalk bound on ports and own paths; window bound -34.6 / +6.6 ps listed; one glitch victim listed; power 178.71 mW; SIGNOFF PASS,030_release_1_4.rst
+031,ormara_slice,sign-off,28075,56.1,0.0,12.9,87,0,4758.6,release 1.5: slice built again from release 1.4's inputs with its figures; crosstalk window bound +7.7 / +3.3 ps; no glitch victim; power 20.80 mW; SIGNOFF PASS,031_release_1_5.rst
+031,ormara_mc,sign-off,25123,51.0,0.0,10.5,8,0,4572.8,release 1.5: ring read data and error held through a core reset; top laid out anew from synthesis with release 1.4's settings; window bound +8.7 / +6.2 ps at the top and flat hold -2.3 ps listed; no glitch victim; power 178.39 mW; SIGNOFF PASS,031_release_1_5.rst
