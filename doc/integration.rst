@@ -344,7 +344,7 @@ glitch checks print OPEN while their listed misses remain.
 - The drop inside the SRAMs and at their M4 stripes, and dynamic drop,
   are not analysed.
 - DRC ran on sampled windows of the release 1.5 layouts: 55.6% of the
-  slice's with four further draws and 29.3% of the top's with one
+  slice's with four further draws and 37.7% of the top's with two
   (run 031).
 - Three slice mutants (one of the 30 drawn from all logic, two of the
   20 control mutants) survive the testbench, and none of the top's.

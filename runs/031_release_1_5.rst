@@ -317,10 +317,10 @@ rebuffer35839 (0.80).
 
 DRC ran on sampled windows of the new layouts: the whole run and four
 further draws (seeds 2 to 5) covered 94 of the slice's 169 windows
-(55.6%), and the whole run and one draw (seed 2) 554 of the top's 1,891
-(29.3%), all with no marker in a judged rule.
-A draw of the top took about an hour on 6 cores beside the other runs;
-a second (seed 3) was stopped to make room for the top's release run.
+(55.6%), and the whole run and two draws (seeds 2 and 3) 712 of the top's
+1,891 (37.7%), all with no marker in a judged rule.
+Three more draws (seeds 4 to 6) were stopped unfinished before the
+release was submitted.
 The slice's 28,075 instances stay 8% over its planned 26,000.
 Couplings between the top's wires and the slices', couplings under
 0.1 fF, glitch width, supply noise, the drop inside the SRAMs and
